@@ -1,0 +1,168 @@
+==========================
+RUACANA-EGCF design review
+==========================
+
+Before design work the plan was given, with the requirements only, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported the faults they could show, R1 to R11 below. A second review of the
+changed crossing timer, configuration ring and resets found S1 to S5. Every
+fix is now part of *RUACANA-EGCF specification* and *RUACANA-EGCF interface*.
+
+The tests are runs of the top-level testbench: ``+test=workload`` and the
+directed runs ``ties``, ``alignment``, ``late_streams``, ``freshness``,
+``ring``, ``resets``, ``frame_reset``, ``saturation`` and ``review2``. These
+are the planned names. The table is updated with their results when they run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two equal middle cells on an anti-diagonal, both 4095, each failed
+       the other's strict compare, so a saturated electron gave no seed.
+     - serious
+     - Strict compare on (-1,-1), (-1,0), (-1,+1) and (0,-1), not strict on
+       their mirrors, so a tied pair or 2 x 2 block gives exactly one seed.
+     - ``ties``: tied pairs in four directions and a tied block, across a
+       tower and a tile boundary
+   * - R2
+     - Any stream's start relaunched the schedule. A stream 3 or 4 cycles
+       early put its tower 0 on the bus with the previous crossing's words
+       14 and 15, and a start 14 cycles into a crossing renumbered every
+       later crossing.
+     - serious
+     - A crossing timer locks the phase and then counts freely. Later starts
+       are only accepted or rejected and flagged.
+     - ``alignment``: streams 1 to 5 cycles early and late, a repeated start
+       in mid-crossing
+   * - R3
+     - The late-stream margin was taken at tower 7, but word 7 (tower 3) is
+       the tightest. With the sweep at 20, a stream 2 cycles late wrote it
+       after its read, and at 3 cycles the read met the write on one
+       address.
+     - serious
+     - Sweep start at 23, tolerance 3 cycles, and the write-to-read margin
+       of every word derived (4 cycles for word 7).
+     - ``late_streams``: each stream 0 to 3 cycles late intact, 4 or more
+       zeroed and flagged, with a bench assertion that no cycle reads and
+       writes one address. ``workload`` measures the latency.
+   * - R4
+     - The 4-bit tag alone passed a silent stream's old words as fresh every
+       16 crossings, and after a core reset or from a random start one time
+       in 16.
+     - serious
+     - A written bit per stream and address (640 flops), set by the write
+       and cleared by the read and by a core reset. A word is fresh only
+       with the bit set, the tag matching and the stream accepted.
+     - ``freshness``: a stream silent for 20 crossings, a core reset with one
+       stream resuming late, and the netlist from a random start
+   * - R5
+     - The ring held only configuration, so a refused update could not be
+       read back, and a capture sampled ``core_clk`` flops on a ``ring_clk``
+       edge with no handshake.
+     - moderate
+     - A 32-bit status field at the ``ring_dout`` end, and capture through
+       the same request and acknowledge as update.
+     - ``ring``: a refused update read back, captures during traffic and
+       during a core reset
+   * - R6
+     - A core reset cut an acknowledge short. The ring side saw it only
+       sometimes, and an unseen one led to a commit 100 cycles after the
+       release without a new ``ring_update``.
+     - moderate
+     - A request that is open across a core reset is refused and never
+       committed.
+     - ``resets``: a core reset and a ring reset in each cycle of an update
+       handshake, each followed by a capture
+   * - R7
+     - The reset synchronizers need DFFASRHQNx1 flops for asynchronous
+       assertion, and that cell has no scan twin.
+     - moderate
+     - The four synchronizer flops are the only flops off the chains, and
+       shift mode holds both resets inactive.
+     - Scan shift simulation through every chain, and the sign-off structure
+       and clock-crossing checks
+   * - R8
+     - A core reset cut a frame short while frames were said to be always 17
+       words.
+     - moderate
+     - The receiver discards a frame whose ``tob_valid`` falls before the
+       17th word, and ``tob_frame`` always starts a new frame.
+     - ``frame_reset``: a core reset at each word of a frame, then the first
+       frame after release checked whole
+   * - R9
+     - Across the tile boundary, 150 ps inside the tile and 600 ps at the top
+       with 85 ps clock to output, OCV, uncertainty and clock OCV summed to
+       946 ps against 891 ps.
+     - serious
+     - At most 60 ps from a tile pin to its register in both directions, at
+       most 580 ps at the top (830 ps in all), the freshness check before the
+       bus launch register, and a spine register on ``obj_*`` if needed.
+     - Placed timing of each level at SS, flat timing of the whole design at
+       SS and FF
+   * - R10
+     - About 600 signals must cross the middle level to the south tiles, but
+       M6 runs horizontally and carries the tiles' supply straps.
+     - moderate
+     - The crossing uses M7 or the two 12 um channels, and the top's M7
+       strap pitch over the middle level leaves at least 600 tracks.
+     - Global-route congestion map and overflow of the top
+   * - R11
+     - The tile was sized from synthesis area at 58%, without the SDFH swap
+       (138 um\ :sup:`2` for 1,890 flops) and taps, so placement started
+       near 60%.
+     - moderate
+     - The outline is sized from the placed area with scan, taps, tree and
+       repair. First estimate 107 x 53.5 um, die 357 x 255 um.
+     - Utilization measured at placement and after route
+   * - S1
+     - The streams paused for less than a crossing period and resumed at
+       another phase. The timer, which unlocked only after a whole period
+       without a valid beat, stayed locked and rejected every later start, so
+       no further crossing was launched.
+     - serious
+     - Phase points are kept through gaps, a phase point without an accepted
+       start launches nothing, and the timer unlocks as soon as no crossing
+       is in flight and then relocks.
+     - ``alignment``, ``review2``
+   * - S2
+     - A ring reset cleared the ring bits and the request flop at slightly
+       different times, so the core could copy a partly cleared ring while
+       it still saw the request, and commit it.
+     - serious
+     - The reset synchronizer has two aligning flops, so the ring and the
+       request clear on one ``ring_clk`` edge, and the core commits only
+       after seeing the request for three more cycles after its copy.
+     - ``resets``: a ring reset in each cycle of an update, ``review2``
+   * - S3
+     - The unlocked timer took its phase from the first start seen. One
+       stream starting 4 cycles early set the phase, the nine aligned
+       streams fell outside its window, and their words were zeroed in every
+       crossing.
+     - serious
+     - The timer locks only when 6 of the 10 streams start within four
+       cycles, and a start before that group is rejected.
+     - ``alignment``, ``review2``
+   * - S4
+     - A ring request raised while the core was in reset waited for an
+       acknowledge, and the ring ignored the shifts made meanwhile. After the
+       reset the request was served and committed a configuration shifted by
+       the missing bits.
+     - serious
+     - The ring side sees the core reset through a synchronizer, refuses a
+       new request at once and closes an open one as refused, so shifting
+       goes on. The core never serves a request that was open across its
+       reset.
+     - ``ring``, ``resets``, ``review2``
+   * - S5
+     - With equal sums in the two neighbouring phi rows, the rule "the larger
+       of r - 1 and r + 1" chose no row, so the core, the cluster ET and Reta
+       were undefined.
+     - moderate
+     - The lower row r - 1 is taken when the sums are equal.
+     - ``ties``, ``review2``
