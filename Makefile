@@ -1,0 +1,230 @@
+# RUACANA-EGCF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := help
+.SUFFIXES:
+
+ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BUILD := $(ROOT)/build
+FLOW := $(ROOT)/flow
+THREADS ?= 6
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := $(FLOW)
+# ABC hangs with a long temporary folder.
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: help FORCE
+
+help:
+	@echo "tile-synth       synthesise egcf_tile (OpenROAD-flow-scripts)"
+	@echo "tile-floorplan   outline, pins, taps, scan flops and power grid"
+	@echo "tile-place       global placement, scan chains, repair, detailed placement"
+	@echo "tile-cts         clock tree, then setup and hold repair in both modes"
+	@echo "tile-route       global route with repair, then detailed route"
+	@echo "tile-final       fill, final checks, database, DEF, netlist and SPEF"
+	@echo "tile-gds         GDS of the final tile, streamed with KLayout"
+	@echo "tile-views       LEF abstract and SS and FF Liberty models of the final tile"
+	@echo "tile-picture     picture of the placed tile, cells coloured by unit"
+	@echo "tile-routed-picture  picture of the routed tile"
+	@echo "tile-early       signoff's early checks on the placed tile"
+	@echo "tile-signoff     signoff's full run on the final tile"
+	@echo "ci-flow          the tile through placement, then its early checks"
+	@echo "clean-tile       remove the tile's build folder"
+
+# content keys
+# A stage reruns when the content of what it reads changes, never for a
+# date alone. Its key file holds a hash of its input files and settings and
+# is rewritten only when that hash changes, and the stage's output depends
+# on the key. Arguments: files, settings.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# OpenROAD stage writing the target database
+# Arguments: script, input.
+define openroad_stage
+	@mkdir -p $(@D)
+	cd $(@D) && STAGE_INPUT=$(2) STAGE_OUTPUT=$@ STAGE_REPORTS=$(@D) \
+	  $(OPENROAD) $(1) 2>&1 | tee $(@D)/$(notdir $(basename $(1))).log
+endef
+
+# tile sources and settings
+TILE := egcf_tile
+TILE_BUILD := $(BUILD)/$(TILE)
+TILE_JSON := $(ROOT)/designs/$(TILE).json
+TILE_RTL ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON) 2>/dev/null))
+TILE_SDC := $(ROOT)/constraints/$(TILE)_func.sdc
+TILE_SHIFT_SDC := $(ROOT)/constraints/$(TILE)_shift.sdc
+TILE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TILE_SDC))
+TILE_COMMON := $(addprefix $(FLOW)/common/,platform.tcl rc.tcl checks.tcl stage.tcl)
+TILE_VT := RVT LVT
+# DFFHQx4 has no scan twin. The platform overwrites this list unless it is
+# given on make's command line.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# settings every tile stage reads
+$(TILE_BUILD)/%: export DESIGN_NAME := $(TILE)
+$(TILE_BUILD)/%: export STAGE_SDC := $(TILE_SDC)
+$(TILE_BUILD)/%: export FLOW_VT := $(TILE_VT)
+$(TILE_BUILD)/%: export FLOW_CORNERS := slow fast
+# Signals route on M2 to M5, and M1 serves only for pin access.
+$(TILE_BUILD)/%: export FLOW_SIGNAL_LAYERS := M2-M5
+$(TILE_BUILD)/%: export FLOW_CLOCK_LAYERS := M4-M5
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views
+.PHONY: tile-picture tile-routed-picture tile-early tile-signoff ci-flow clean-tile
+
+tile: tile-views tile-gds
+tile-synth: $(TILE_BUILD)/synth/$(TILE).v
+tile-floorplan: $(TILE_BUILD)/pdn/$(TILE).odb
+tile-place: $(TILE_BUILD)/place/$(TILE).odb
+tile-cts: $(TILE_BUILD)/cts/$(TILE).odb
+tile-route: $(TILE_BUILD)/route/$(TILE).odb
+tile-final: $(TILE_BUILD)/final/$(TILE).odb
+tile-gds: $(TILE_BUILD)/final/$(TILE).gds
+tile-views: $(TILE_BUILD)/views/$(TILE).lef
+tile-picture: $(TILE_BUILD)/place/$(TILE).png
+tile-routed-picture: $(TILE_BUILD)/final/$(TILE).png
+
+# tile keys
+$(TILE_BUILD)/keys/synth.key: FORCE
+	@test -n "$(TILE_RTL)" || { echo "no RTL files for $(TILE): $(TILE_JSON)"; exit 1; }
+	$(call content_key,$(TILE_RTL) $(FLOW)/tile/config.mk,$(TILE_PERIOD) $(TILE_VT) $(TILE_DONT_USE) $(shell yosys -V))
+
+$(TILE_BUILD)/keys/floorplan.key: $(TILE_BUILD)/keys/synth.key FORCE
+	$(call content_key,$< $(FLOW)/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(FLOW_CORNERS))
+
+$(TILE_BUILD)/keys/scan.key: $(TILE_BUILD)/keys/floorplan.key FORCE
+	$(call content_key,$< $(FLOW)/tile/scan_swap.tcl $(TILE_COMMON) $(TILE_SDC),)
+
+$(TILE_BUILD)/keys/pdn.key: $(TILE_BUILD)/keys/scan.key FORCE
+	$(call content_key,$< $(FLOW)/tile/pdn.tcl $(TILE_COMMON) $(TILE_SDC),)
+
+$(TILE_BUILD)/keys/place.key: $(TILE_BUILD)/keys/pdn.key FORCE
+	$(call content_key,$< $(FLOW)/tile/place.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
+
+$(TILE_BUILD)/keys/cts.key: $(TILE_BUILD)/keys/place.key FORCE
+	$(call content_key,$< $(FLOW)/tile/cts.tcl $(FLOW)/tile/shift_hold.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),)
+
+$(TILE_BUILD)/keys/route.key: $(TILE_BUILD)/keys/cts.key FORCE
+	$(call content_key,$< $(FLOW)/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
+
+$(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/route.key FORCE
+	$(call content_key,$< $(FLOW)/tile/finish.tcl $(TILE_COMMON) $(TILE_SDC),)
+
+$(TILE_BUILD)/keys/gds.key: $(TILE_BUILD)/keys/final.key FORCE
+	$(call content_key,$< $(FLOW)/common/stream_gds.py,$(TILE_GDS_SETTINGS))
+
+$(TILE_BUILD)/keys/views.key: $(TILE_BUILD)/keys/final.key FORCE
+	$(call content_key,$< $(FLOW)/tile/views.tcl $(TILE_COMMON) $(TILE_SDC),)
+
+# tile synthesis
+TILE_ORFS := $(TILE_BUILD)/synth/orfs
+TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/$(TILE)/base
+
+$(TILE_BUILD)/synth/$(TILE).v: $(TILE_BUILD)/keys/synth.key
+	rm -rf $(TILE_ORFS)
+	mkdir -p $(TILE_ORFS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW)/tile/config.mk WORK_HOME=$(TILE_ORFS) NUM_CORES=$(THREADS) \
+	  TILE_RTL_FILES="$(TILE_RTL)" TILE_SDC=$(TILE_SDC) DONT_USE_CELLS="$(TILE_DONT_USE)" \
+	  synth 2>&1 | tee $(@D)/synth.log
+	cp $(TILE_ORFS)/reports/asap7/$(TILE)/base/synth_stat.txt $(@D)/synth_stat.txt
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $@
+
+# tile floorplan, scan flops and power grid
+$(TILE_BUILD)/floorplan/$(TILE).odb: $(TILE_BUILD)/keys/floorplan.key | $(TILE_BUILD)/synth/$(TILE).v
+	$(call openroad_stage,$(FLOW)/tile/floorplan.tcl,$(TILE_BUILD)/synth/$(TILE).v)
+
+$(TILE_BUILD)/scan/$(TILE).odb: $(TILE_BUILD)/keys/scan.key | $(TILE_BUILD)/floorplan/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/scan_swap.tcl,$(TILE_BUILD)/floorplan/$(TILE).odb)
+
+$(TILE_BUILD)/pdn/$(TILE).odb: $(TILE_BUILD)/keys/pdn.key | $(TILE_BUILD)/scan/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/pdn.tcl,$(TILE_BUILD)/scan/$(TILE).odb)
+
+# tile placement
+$(TILE_BUILD)/place/$(TILE).odb: $(TILE_BUILD)/keys/place.key | $(TILE_BUILD)/pdn/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/place.tcl,$(TILE_BUILD)/pdn/$(TILE).odb)
+
+# tile clock tree
+# The tree and the functional repair come first, then hold repair with the
+# shift constraints, which time the scan paths.
+$(TILE_BUILD)/cts/$(TILE)_tree.odb: $(TILE_BUILD)/keys/cts.key | $(TILE_BUILD)/place/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/cts.tcl,$(TILE_BUILD)/place/$(TILE).odb)
+
+$(TILE_BUILD)/cts/$(TILE).odb: $(TILE_BUILD)/cts/$(TILE)_tree.odb
+	cd $(@D) && STAGE_SDC=$(TILE_SHIFT_SDC) STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_REPORTS=$(@D) \
+	  $(OPENROAD) $(FLOW)/tile/shift_hold.tcl 2>&1 | tee $(@D)/shift_hold.log
+
+# tile routing
+$(TILE_BUILD)/route/$(TILE).odb: $(TILE_BUILD)/keys/route.key | $(TILE_BUILD)/cts/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/route.tcl,$(TILE_BUILD)/cts/$(TILE).odb)
+
+# tile finish: fill, checks, database, DEF, netlist and SPEF
+$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/route/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/finish.tcl,$(TILE_BUILD)/route/$(TILE).odb)
+
+# tile GDS
+# The platform's technology file gives the layer map. Cells stay instances of
+# the kit's layouts, and the LEF paths are absolute so that no via is lost.
+TILE_GDS_SETTINGS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/keys/gds.key | $(TILE_BUILD)/final/$(TILE).odb
+	klayout -zz -r $(FLOW)/common/stream_gds.py -rd top=$(TILE) -rd def_file=$(TILE_BUILD)/final/$(TILE).def \
+	  -rd tech=$(word 1,$(TILE_GDS_SETTINGS)) -rd lefs="$(wordlist 2,4,$(TILE_GDS_SETTINGS))" \
+	  -rd cells="$(wordlist 5,6,$(TILE_GDS_SETTINGS))" -rd out=$@ 2>&1 | tee $(@D)/stream_gds.log
+
+# tile views, one corner a session
+# They come from the final database with its extracted parasitics and the
+# propagated clock, so the models carry the tree's latency.
+TILE_VIEW_SOURCE := $(TILE_BUILD)/final/$(TILE).odb
+TILE_VIEW_SPEF := $(TILE_BUILD)/final/$(TILE).spef
+TILE_VIEWS := $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib $(TILE_BUILD)/views/$(TILE)_ff.lib
+
+$(TILE_VIEWS) &: $(TILE_BUILD)/keys/views.key | $(TILE_VIEW_SOURCE)
+	mkdir -p $(TILE_BUILD)/views
+	cd $(TILE_BUILD)/views && FLOW_CORNERS=slow STAGE_INPUT=$(TILE_VIEW_SOURCE) STAGE_REPORTS=$(TILE_BUILD)/views \
+	  STAGE_SPEF=$(TILE_VIEW_SPEF) STAGE_CLOCK_TREE=built \
+	  VIEW_LIBRARY=$(TILE)_ss VIEW_LIB=$(TILE_BUILD)/views/$(TILE)_ss.lib VIEW_LEF=$(TILE_BUILD)/views/$(TILE).lef \
+	  $(OPENROAD) $(FLOW)/tile/views.tcl 2>&1 | tee views_ss.log
+	cd $(TILE_BUILD)/views && FLOW_CORNERS=fast STAGE_INPUT=$(TILE_VIEW_SOURCE) STAGE_REPORTS=$(TILE_BUILD)/views \
+	  STAGE_SPEF=$(TILE_VIEW_SPEF) STAGE_CLOCK_TREE=built \
+	  VIEW_LIBRARY=$(TILE)_ff VIEW_LIB=$(TILE_BUILD)/views/$(TILE)_ff.lib \
+	  $(OPENROAD) $(FLOW)/tile/views.tcl 2>&1 | tee views_ff.log
+
+# picture of the placed tile
+$(TILE_BUILD)/place/$(TILE).png: $(TILE_BUILD)/place/$(TILE).odb
+	STAGE_INPUT=$< BOXES=$(@D)/cell_boxes.txt $(OPENROAD) $(FLOW)/common/cell_boxes.tcl
+	klayout -zz -r $(FLOW)/common/layout_picture.py -rd boxes=$(@D)/cell_boxes.txt -rd out=$@
+
+# picture of the routed tile
+$(TILE_BUILD)/final/$(TILE).png: $(TILE_BUILD)/final/$(TILE).gds
+	klayout -zz -r $(FLOW)/common/routed_picture.py -rd gds=$< -rd out=$@
+
+# signoff's early checks on the placed tile
+tile-early: tile-place
+	cd $(ROOT) && signoff run signoff/$(TILE).toml --early $(TILE_BUILD)/place/$(TILE).odb
+
+# signoff's full run on the final tile
+tile-signoff: tile-gds
+	cd $(ROOT) && signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)_full
+
+ci-flow: tile-early
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# top level
+-include $(FLOW)/top/top.mk
+
+# continuous integration
+-include $(FLOW)/ci.mk

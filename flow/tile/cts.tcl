@@ -1,0 +1,222 @@
+# Tile clock tree
+
+source [file join $::env(FLOW_DIR) common stage.tcl]
+open_stage
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tag [vt_tag [lindex $vt_flavours 0]]
+
+# tree cells, all of the flops' flavour
+# Each branch has the same four stages below the pin: a root, then a clock
+# gate or a branch buffer, then a regional buffer, then a leaf buffer by its
+# flops. Every stage is the strongest buffer that its load needs, so that
+# the tree is as short as RVT allows.
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_$tag]
+set drive_master [$db findMaster BUFx24_ASAP7_75t_$tag]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_$tag]
+set leaf_fanout 24
+set leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set region_fanout 8
+set branch_fanout 1
+puts "cts: [$leaf_master getName] leaves of up to $leaf_fanout flops within 40 um, [$drive_master getName] above"
+
+# centre of an instance in database units
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# input pins of a net with their places
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  return $loads
+}
+
+# split loads into groups of equal size by halving across the longer side
+# A group wider and higher than span together is halved once more.
+proc split_loads {loads groups {span 0}} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups <= 1} {
+    if {$span == 0 || [llength $loads] < 2 || $width + $height <= $span} {
+      return [list $loads]
+    }
+    set groups 2
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round(double([llength $loads]) * $first / $groups))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first $span] \
+    [split_loads [lrange $sorted $cut end] [expr {$groups - $first}] $span]]
+}
+
+# place an instance with its centre at a point
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# mean place of some loads
+proc mean_place {loads} {
+  set count [llength $loads]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / $count}]
+  return [list $x $y]
+}
+
+# drive the loads of a net in groups, one new buffer each at the group's centre
+# Returns the new buffers' inputs as loads of the net.
+proc build_level {net loads fanout master prefix {span 0}} {
+  global block
+  set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+  set inputs {}
+  set index 0
+  foreach group [split_loads $loads $groups $span] {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_at $buffer {*}[mean_place $group]
+    lappend inputs [list [$buffer findITerm A] {*}[centre $buffer]]
+    incr index
+  }
+  return $inputs
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set regions {}
+
+# gated branches
+# Each gate is sized up and moved to the centre of its regional buffers.
+set gates [lsort [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]]
+set index 0
+foreach name $gates {
+  set gate [$block findInst $name]
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set leaves [build_level $gated [net_loads $gated] $leaf_fanout $leaf_master clock_gate${index}_leaf $leaf_span]
+  set middle [build_level $gated $leaves $region_fanout $drive_master clock_gate${index}_region]
+  lappend regions {*}$middle
+  place_at $gate {*}[mean_place $middle]
+  puts "cts: $name drives [llength $leaves] leaves through [llength $middle] regional buffers"
+  incr index
+}
+
+# free branch
+# The flops on the pin's net, the port registers among them, get a branch
+# buffer in place of a gate, so that they sit as deep as the gated ones.
+# The branch buffers stand by their regions, so that the long wire is the
+# root's, and the regional buffers are BUFx8: the port registers then lie
+# within a few ps of the mean arrival at both corners, which the narrow
+# window between setup and hold at the inputs needs.
+set free_net [odb::dbNet_create $block clock_free]
+set free_loads {}
+foreach load [net_loads $clock_net] {
+  if {![string match ICG* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $free_net
+    lappend free_loads $load
+  }
+}
+set leaves [build_level $free_net $free_loads $leaf_fanout $leaf_master clock_free_leaf $leaf_span]
+set middle [build_level $free_net $leaves $region_fanout [$db findMaster BUFx8_ASAP7_75t_$tag] clock_free_region]
+lappend regions {*}$middle
+set branches [build_level $free_net $middle $branch_fanout $drive_master clock_branch]
+foreach branch $branches {
+  [lindex $branch 0] disconnect
+  [lindex $branch 0] connect $clock_net
+}
+odb::dbNet_destroy $free_net
+puts "cts: [llength $free_loads] ungated flops drive [llength $leaves] leaves through [llength $branches] branch buffers"
+
+# root at the centre of the gates and branch buffers
+build_level $clock_net [net_loads $clock_net] 1000 $drive_master clock_root
+global_connect
+detailed_placement
+
+# clock arrival at the flops of a regional buffer, latest rise
+# Each leaf is measured at its first flop.
+proc region_arrival {region} {
+  set region_net [[[[lindex $region 0] getInst] findITerm Y] getNet]
+  set times {}
+  foreach leaf [net_loads $region_net] {
+    set leaf_name [[[lindex $leaf 0] getInst] getName]
+    set flop [lindex [get_pins -of_objects [get_nets $leaf_name] -filter "direction==input"] 0]
+    set vertex [lindex [$flop vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set latest 0
+    while {[$paths has_next]} {
+      set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    lappend times $latest
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# tree latency before repair
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals [lmap region $regions {region_arrival $region}]
+puts [format "cts: regions reach their flops from %.1f to %.1f ps at the slow corner" \
+  [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
+
+# tree report
+set file [file join $::env(STAGE_REPORTS) clock_tree.rpt]
+report_clock_latency > $file
+report_clock_skew >> $file
+report_clock_skew -hold >> $file
+set channel [open $file a]
+foreach region $regions arrival $arrivals {
+  set buffer [[lindex $region 0] getInst]
+  puts $channel [format "%-24s %-22s %6.1f ps" [$buffer getName] [[$buffer getMaster] getName] \
+    [sta::time_sta_ui $arrival]]
+}
+close $channel
+
+# constraints with the tree's clock arrival
+# The port budgets follow the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_tree
+
+# setup at the slow corner, then hold at the fast one
+# Hold keeps 5 ps over the flat timing of the whole chip.
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_legal
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# worst paths
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > [file join $::env(STAGE_REPORTS) worst_setup.rpt]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  > [file join $::env(STAGE_REPORTS) worst_hold.rpt]
+
+report_stage cts
+save_stage

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+001,egcf_tile,synth,,,,,,3425.5,25887,uncommitted
+001-wp2,egcf_tile,synth,,,,,,2985.4,22509,uncommitted
+001-wp4,egcf_tile,synth,,,,,,3866.8,29277,uncommitted
+002,egcf_tile,place,-80.6,-738.3,0.6,,,3164.6,23189,uncommitted
+003,egcf_tile,place,-5.2,-636.3,-0.2,,,3645.9,25542,uncommitted
+004,egcf_tile,place,0.4,0.0,0.3,,,3637.8,25497,uncommitted
+005,egcf_top,place,-24.9,-49.5,-7.1,0,,3502.9,21395,uncommitted
+006,egcf_top,place,58.3,0.0,-6.3,,,3566.7,21721,uncommitted
+007,egcf_top,place,97.9,0.0,-6.8,0,,3540.9,21719,uncommitted
+008,egcf_tile,cts,-4.4,-32.3,-1.3,,,3771.6,26615,uncommitted
