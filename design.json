@@ -26,25 +26,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.891, "target_ns": 0.891},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.891,
+      "target_ns": 0.891
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "egcf_tb",
-    "files": ["model/egcf_model.sv", "tb/egcf_tb.sv"],
+    "files": [
+      "model/egcf_model.sv",
+      "tb/egcf_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ties",
+      "+test=saturation",
+      "+test=alignment",
+      "+test=late",
+      "+test=freshness",
+      "+test=ring",
+      "+test=handshake",
+      "+test=frame_reset",
+      "+test=resets",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/egcf_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "egcf_tile",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/egcf_top_func.sdc"]},
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/egcf_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

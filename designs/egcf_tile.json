@@ -46,10 +46,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ties",
+      "+test=saturation",
+      "+test=alignment",
+      "+test=late",
+      "+test=freshness",
+      "+test=ring",
+      "+test=handshake",
+      "+test=frame_reset",
+      "+test=resets",
+      "+test=resets +seed=2"
     ],
     "instance": "dut.tile[0].u_tile"
   },

@@ -1,0 +1,2518 @@
+// Cluster finder testbench
+
+`timescale 1ns/1ps
+
+module egcf_tb;
+
+  import egcf_pkg::*;
+  import egcf_model::*;
+
+  localparam int LATENCY_LIMIT = 100;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+  // Both reset synchronizers assert two edges after the pin and release four edges after it, so outputs are
+  // judged from the sixth cycle of a reset, and no access is made in the eight cycles after a release but the first.
+  localparam int CORE_RESET_GRACE = 6;
+  localparam int RING_RESET_GRACE = 4;
+  localparam int RELEASE_WINDOW = 8;
+  localparam int REQUEST_CYCLES = 10;
+  localparam int IDLE_SAFE = 110;
+  localparam int IDLE_SHORT = 90;
+  localparam int RELEASE_SETTLE = 150;
+  localparam int MAX_ERRORS = 20;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_OFFSET = 3.217;
+
+  localparam int RING_IDLE = 0;
+  localparam int RING_SHIFT_ZERO = 1;
+  localparam int RING_SHIFT_ONE = 2;
+  localparam int RING_UPDATE = 3;
+  localparam int RING_CAPTURE = 4;
+
+  localparam int SILENT = -99;
+
+  localparam int EXPECT_DONE = 0;
+  localparam int EXPECT_REFUSED = 1;
+  localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_AUTO = 3;
+
+  // Pins
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [STREAMS*BEAT_BITS-1:0] sc_data = '0;
+  logic [STREAMS-1:0] sc_valid = '0;
+  logic [STREAMS-1:0] sc_start = '0;
+  logic [63:0] tob_data;
+  logic tob_valid;
+  logic tob_frame;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_din = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_capture = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_dout;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  egcf_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sc_data(sc_data),
+    .sc_valid(sc_valid),
+    .sc_start(sc_start),
+    .tob_data(tob_data),
+    .tob_valid(tob_valid),
+    .tob_frame(tob_frame),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_din(ring_din),
+    .ring_shift(ring_shift),
+    .ring_capture(ring_capture),
+    .ring_update(ring_update),
+    .ring_dout(ring_dout),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // One stream's scheduled crossing
+  class stream_burst;
+    int start;
+    bit [SUPERCELL_BITS-1:0] cells [80];
+    int last_beat;
+    int gap_beat;
+    int gap_cycles;
+    bit tail_junk;
+
+    function new();
+      start = 0;
+      last_beat = BEATS_PER_CROSSING - 1;
+      gap_beat = -1;
+      gap_cycles = 0;
+      tail_junk = 1'b0;
+      foreach (cells[i])
+        cells[i] = '0;
+    endfunction
+
+    function int finish();
+      return start + last_beat + 1 + (gap_beat >= 0 && gap_beat <= last_beat ? gap_cycles : 0);
+    endfunction
+  endclass
+
+  // Bursts waiting to be sent on one stream
+  class burst_queue;
+    stream_burst items [$];
+
+    // Reach the queue only through these methods: queue operations on an array element's member
+    // lose entries in Verilator 5.046.
+    function void add(stream_burst burst);
+      items.push_back(burst);
+    endfunction
+
+    function stream_burst take();
+      return items.pop_front();
+    endfunction
+
+    function int count();
+      return items.size();
+    endfunction
+
+    function int first_start();
+      if (items.size() == 0)
+        return -1;
+      return items[0].start;
+    endfunction
+
+    function int last_start();
+      if (items.size() == 0)
+        return -1;
+      return items[items.size() - 1].start;
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  // One stream's crossing as it arrived at the pins
+  class stream_record;
+    int start;
+    int beats;
+    bit [SUPERCELL_BITS-1:0] cells [80];
+    bit [WORDS_PER_CROSSING-1:0] complete;
+    int finished [WORDS_PER_CROSSING];
+
+    function new(int cycle);
+      start = cycle;
+      beats = 0;
+      complete = '0;
+      foreach (cells[i])
+        cells[i] = '0;
+      foreach (finished[i])
+        finished[i] = 0;
+    endfunction
+  endclass
+
+  // A launched crossing waiting for its frame
+  class expected_crossing;
+    int number;
+    int phase;
+    bit [STREAMS-1:0] mask;
+    bit [STREAMS-1:0] alignment;
+    stream_record rows [STREAMS];
+    config_t setting;
+    bit judged;
+  endclass
+
+  // Explicit check on one frame, beside the model comparison
+  class frame_probe;
+    int phase;
+    int tile_low;
+    int tile_high;
+    int eta_low;
+    int eta_high;
+    int count;
+    int energy;
+    string name;
+  endclass
+
+  // Test steps
+
+  localparam int STEP_CORE_WAIT = 0;
+  localparam int STEP_RING_WAIT = 1;
+  localparam int STEP_DELAY = 2;
+  localparam int STEP_CORE_PIN = 3;
+  localparam int STEP_RING_PIN = 4;
+  localparam int STEP_UNTIL_CYCLE = 5;
+  localparam int STEP_UNTIL_QUIET = 6;
+  localparam int STEP_UNTIL_RING_LOW = 7;
+  localparam int STEP_UNTIL_RING_DRIVEN = 8;
+  localparam int STEP_UNTIL_SAMPLED = 9;
+  localparam int STEP_RING_LOAD = 10;
+  localparam int STEP_RING_LOAD_ACTIVE = 11;
+  localparam int STEP_RING_PEEK = 12;
+  localparam int STEP_RING_PUSH = 13;
+  localparam int STEP_RING_REQUEST = 14;
+  localparam int STEP_RING_DRAIN = 15;
+  localparam int STEP_EXPECT = 16;
+  localparam int STEP_OVERRIDE = 17;
+  localparam int STEP_RESOLVE = 18;
+  localparam int STEP_CALL = 19;
+
+  localparam int CALL_JUNK = 0;
+  localparam int CALL_CHECKING = 1;
+  localparam int CALL_MEASURE = 2;
+  localparam int CALL_STOP_TRAFFIC = 3;
+  localparam int CALL_CLEAR_RING = 4;
+  localparam int CALL_FIRST_CYCLE_TRAFFIC = 5;
+  localparam int CALL_RELEASE_AT = 6;
+  localparam int CALL_WORKLOAD_END = 7;
+
+  // One timed step of a test; the tests only fill the queue, so every wait has one call site
+  class bench_step;
+    int kind;
+    int count;
+    int argument;
+    real delay;
+    bit [RING_BITS-1:0] image;
+    config_t first;
+    config_t second;
+    string name;
+  endclass
+
+  // Bench state, stimulus, reference model use and checks
+  class bench;
+
+    // Run state
+    string test_name;
+    int seed;
+    real core_period;
+    int errors = 0;
+    bit checking = 1'b1;
+    int junk_level = 0;
+
+    // Core side state
+    int core_cycle = 0;
+    int core_low_edges = 0;
+    int core_assert_cycle = -1000;
+    int core_release_cycle = -1000;
+    int last_valid_cycle = 0;
+    crossing_timer timer;
+    cluster_finder finder;
+    stream_record current [STREAMS];
+    expected_crossing pending [$];
+    config_t active;
+    bit [STREAMS-1:0] sticky_alignment = '0;
+    bit [STREAMS-1:0] sticky_stale = '0;
+
+    // Stimulus state
+    burst_queue schedule [STREAMS];
+    stream_burst playing [STREAMS];
+    int playing_beat [STREAMS];
+    int playing_gap [STREAMS];
+    bit tail_pending [STREAMS];
+    crossing_t scratch;
+
+    // Frame receiver state
+    int frame_word = -1;
+    bit frame_unexpected = 1'b0;
+    frame_t frame_expected;
+    bit [63:0] frame_seen [FRAME_WORDS];
+    expected_crossing frame_crossing;
+    int last_frame_start = -1;
+    int frames_checked = 0;
+    int frames_cut = 0;
+    int latency_reference = -1;
+    int latency_low = 1 << 30;
+    int latency_high = -1;
+    bit measure_interval = 1'b0;
+    int interval_high = 0;
+    int interval_low = 1 << 30;
+    frame_probe probes [$];
+    int objects_seen = 0;
+    int overflows_seen = 0;
+    int aligned_flags_seen = 0;
+    int stale_flags_seen = 0;
+    int levels_seen [VARIABLES][WORKING_POINTS + 1];
+    bit [STREAMS-1:0] clean_streams = '0;
+
+    // Ring side state
+    int ring_cycle = 0;
+    int ring_low_edges = 0;
+    int ring_release_edge = -1000;
+    int ring_driven = RING_IDLE;
+    int ring_actions [$];
+    bit [RING_BITS-1:0] shadow = '0;
+    bit [RING_BITS-1:0] shadow_known = '1;
+    int request_wait = 0;
+    int request_kind = RING_IDLE;
+    int request_expect = EXPECT_DONE;
+    int request_override = EXPECT_AUTO;
+    bit [RING_BITS-1:0] capture_image = '0;
+    bit ring_collect = 1'b0;
+    bit collected [$];
+    int requests_done = 0;
+    int requests_refused = 0;
+
+    // Pins as sampled at the last edge, and the values to drive next
+    logic core_rst_n;
+    logic ring_rst_n;
+    logic [STREAMS*BEAT_BITS-1:0] sc_data;
+    logic [STREAMS-1:0] sc_valid;
+    logic [STREAMS-1:0] sc_start;
+    logic [63:0] tob_data;
+    logic tob_valid;
+    logic tob_frame;
+    logic ring_dout;
+    logic [STREAMS*BEAT_BITS-1:0] next_data;
+    logic [STREAMS-1:0] next_valid;
+    logic [STREAMS-1:0] next_start;
+    logic next_shift;
+    logic next_din;
+    logic next_update;
+    logic next_capture;
+
+    // Reporting
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR core cycle %0d ring cycle %0d: %s", core_cycle, ring_cycle, message);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    // A stimulus that the specification leaves open is a fault of the bench, never of the design.
+    function void bench_fault(string message);
+      if (!checking)
+        return;
+      $display("ERROR bench stimulus at core cycle %0d: %s", core_cycle, message);
+      $display("BENCH FAIL: the test %s built an ambiguous case", test_name);
+      $finish;
+    endfunction
+
+    function new();
+      timer = new();
+      finder = new();
+      foreach (levels_seen[v, n])
+        levels_seen[v][n] = 0;
+      active = '0;
+      foreach (current[r]) begin
+        schedule[r] = new();
+        current[r] = null;
+        playing[r] = null;
+        playing_beat[r] = 0;
+        playing_gap[r] = 0;
+        tail_pending[r] = 1'b0;
+      end
+      next_data = '0;
+      next_valid = '0;
+      next_start = '0;
+      next_shift = 1'b0;
+      next_din = 1'b0;
+      next_update = 1'b0;
+      next_capture = 1'b0;
+    endfunction
+
+    // Stimulus
+
+    function void add_burst(int stream, int start, int last_beat = BEATS_PER_CROSSING - 1,
+                            int gap_beat = -1, int gap_cycles = 0);
+      stream_burst burst;
+      int sent;
+      int word;
+
+      if (start <= core_cycle)
+        bench_fault($sformatf("stream %0d burst at %0d is in the past", stream, start));
+      if (schedule[stream].count() > 0)
+        if (schedule[stream].last_start() >= start)
+          bench_fault($sformatf("stream %0d bursts out of order at %0d", stream, start));
+      if (schedule[stream].count() == 0 && playing[stream] != null)
+        if (playing[stream].finish() > start)
+          bench_fault($sformatf("stream %0d burst at %0d cuts one that has begun", stream, start));
+
+      burst = new();
+      burst.start = start;
+      burst.last_beat = last_beat;
+      burst.gap_beat = gap_beat;
+      burst.gap_cycles = gap_cycles;
+      burst.tail_junk = junk_level > 0 && ($urandom % 4 == 0);
+      for (int i = 0; i < 80; i++)
+        burst.cells[i] = scratch[stream][i];
+
+      // clear a word that a short burst leaves half sent
+      sent = 3 * (last_beat + 1);
+      word = sent / WORD_SUPERCELLS;
+      if (sent < 80 && sent % WORD_SUPERCELLS != 0)
+        for (int i = WORD_SUPERCELLS * word; i < sent; i++)
+          burst.cells[i] = '0;
+
+      schedule[stream].add(burst);
+    endfunction
+
+    // Clear the word that the next start of the stream cuts in half
+    function void trim_burst(int stream);
+      stream_burst burst;
+      int limit;
+      int delivered;
+      int elapsed;
+      int sent;
+      int word;
+
+      burst = playing[stream];
+      if (schedule[stream].count() == 0)
+        return;
+      limit = schedule[stream].first_start() - burst.start;
+      delivered = 0;
+      elapsed = 0;
+      for (int beat = 0; beat <= burst.last_beat; beat++) begin
+        if (beat == burst.gap_beat)
+          elapsed += burst.gap_cycles;
+        if (elapsed >= limit)
+          break;
+        delivered++;
+        elapsed++;
+      end
+      sent = 3 * delivered;
+      word = sent / WORD_SUPERCELLS;
+      if (sent < 80 && sent % WORD_SUPERCELLS != 0)
+        for (int i = WORD_SUPERCELLS * word; i < sent; i++)
+          burst.cells[i] = '0;
+    endfunction
+
+    function void drive_inputs(int cycle);
+      logic [STREAMS*BEAT_BITS-1:0] data;
+      logic [STREAMS-1:0] valid;
+      logic [STREAMS-1:0] start;
+      int beat;
+      bit tail;
+
+      // fill idle lanes with junk when asked, starts there must be ignored
+      data = '0;
+      valid = '0;
+      start = '0;
+      if (junk_level > 0) begin
+        for (int i = 0; i < STREAMS * BEAT_BITS; i += 32)
+          data[i +: 32] = $urandom;
+        start = STREAMS'($urandom);
+      end
+      if (junk_level > 1)
+        valid = STREAMS'($urandom) & STREAMS'($urandom);
+
+      for (int r = 0; r < STREAMS; r++) begin
+        tail = tail_pending[r];
+        tail_pending[r] = 1'b0;
+        if (schedule[r].count() > 0) begin
+          if (schedule[r].first_start() < cycle)
+            bench_fault($sformatf("stream %0d burst at %0d was never started", r, schedule[r].first_start()));
+          if (schedule[r].first_start() == cycle) begin
+            playing[r] = schedule[r].take();
+            playing_beat[r] = 0;
+            playing_gap[r] = 0;
+            trim_burst(r);
+            tail = 1'b0;
+          end
+        end
+
+        if (playing[r] != null) begin
+          beat = playing_beat[r];
+          valid[r] = 1'b0;
+          start[r] = 1'b0;
+          if (beat == playing[r].gap_beat && playing_gap[r] < playing[r].gap_cycles) begin
+            playing_gap[r]++;
+          end else begin
+            valid[r] = 1'b1;
+            start[r] = beat == 0;
+            for (int j = 0; j < 3; j++)
+              if (3 * beat + j < 80)
+                data[BEAT_BITS * r + SUPERCELL_BITS * j +: SUPERCELL_BITS] = playing[r].cells[3 * beat + j];
+            playing_beat[r]++;
+            if (playing_beat[r] > playing[r].last_beat) begin
+              tail_pending[r] = playing[r].tail_junk;
+              playing[r] = null;
+            end
+          end
+        end else if (tail) begin
+          valid[r] = 1'b1;
+          start[r] = 1'b0;
+        end
+      end
+
+      next_data = data;
+      next_valid = valid;
+      next_start = start;
+    endfunction
+
+    function void stop_traffic();
+      for (int r = 0; r < STREAMS; r++) begin
+        schedule[r].clear();
+        playing[r] = null;
+        tail_pending[r] = 1'b0;
+      end
+    endfunction
+
+    function bit traffic_done();
+      for (int r = 0; r < STREAMS; r++)
+        if (schedule[r].count() > 0 || playing[r] != null)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Crossing data
+
+    function void set_middle(int row, int eta, int value);
+      scratch[row][10 * (eta / 4) + 5 + eta % 4] = SUPERCELL_BITS'(value);
+    endfunction
+
+    function void set_front(int row, int eta, int value);
+      scratch[row][10 * (eta / 4) + 1 + eta % 4] = SUPERCELL_BITS'(value);
+    endfunction
+
+    function void set_presampler(int row, int tower, int value);
+      scratch[row][10 * tower] = SUPERCELL_BITS'(value);
+    endfunction
+
+    function void set_hadronic(int row, int tower, int value);
+      scratch[row][10 * tower + 9] = SUPERCELL_BITS'(value);
+    endfunction
+
+    function void fill_range(int low, int high);
+      for (int r = 0; r < STREAMS; r++)
+        for (int i = 0; i < 80; i++)
+          scratch[r][i] = SUPERCELL_BITS'($urandom_range(high, low));
+    endfunction
+
+    function int limit_cell(int value);
+      return value > 4095 ? 4095 : value;
+    endfunction
+
+    // Place an electromagnetic shower around one middle cell
+    function void put_cluster(int row, int eta, int peak);
+      int share;
+      for (int dr = -1; dr <= 1; dr++)
+        for (int d = -2; d <= 2; d++) begin
+          if (row + dr < 0 || row + dr >= STREAMS || eta + d < 0 || eta + d >= MIDDLE_CELLS)
+            continue;
+          share = (dr == 0 && d == 0) ? peak : peak / (2 + 2 * (dr * dr + d * d)) + $urandom_range(peak / 8, 0);
+          if (share >= peak && !(dr == 0 && d == 0))
+            share = peak - 1;
+          set_middle(row + dr, eta + d, limit_cell(share));
+          set_front(row + dr, eta + d, limit_cell(share / 3 + $urandom_range(peak / 16, 0)));
+        end
+      set_presampler(row, eta / 4, limit_cell(peak / 10 + $urandom_range(60, 0)));
+      set_hadronic(row, eta / 4, limit_cell($urandom_range(peak / 6, 0)));
+    endfunction
+
+    // Fill scratch with one of the data mixes
+    function void fill_mix(int kind);
+      case (kind)
+        0: begin
+          fill_range(0, 40);
+          for (int k = 0; k < 6 + $urandom_range(10, 0); k++)
+            put_cluster($urandom_range(STREAMS - 1, 0), $urandom_range(MIDDLE_CELLS - 1, 0), $urandom_range(4095, 400));
+        end
+        1: fill_range(0, 4095);
+        2: fill_range(0, 600);
+        3: fill_range(3000, 4095);
+        default: begin
+          fill_range(0, 4095);
+          for (int k = 0; k < 4; k++)
+            put_cluster($urandom_range(STREAMS - 1, 0), $urandom_range(MIDDLE_CELLS - 1, 0), 4095);
+        end
+      endcase
+    endfunction
+
+    // Schedule one crossing of scratch, every stream at its offset
+    function void add_crossing(int phase, int offsets [STREAMS]);
+      for (int r = 0; r < STREAMS; r++)
+        if (offsets[r] != SILENT)
+          add_burst(r, phase + offsets[r]);
+    endfunction
+
+    function void on_time(output int offsets [STREAMS]);
+      for (int r = 0; r < STREAMS; r++)
+        offsets[r] = 0;
+    endfunction
+
+    // Configurations
+
+    // Random coefficients, ascending over the working points unless unordered is asked for
+    function config_t random_config(int object_low, int object_high, bit unordered = 1'b0);
+      config_t setting;
+      int limits [3][2];
+      int values [WORKING_POINTS];
+      int swap;
+
+      limits = '{'{30, 210}, '{150, 700}, '{40, 160}};
+      setting = '0;
+      setting.enable = 1'b1;
+      for (int v = 0; v < VARIABLES; v++) begin
+        for (int w = 0; w < WORKING_POINTS; w++)
+          values[w] = $urandom_range(limits[v][1], limits[v][0]);
+        for (int i = 0; i < WORKING_POINTS && !unordered; i++)
+          for (int j = 0; j + 1 < WORKING_POINTS - i; j++)
+            if (values[j] > values[j + 1]) begin
+              swap = values[j];
+              values[j] = values[j + 1];
+              values[j + 1] = swap;
+            end
+        for (int w = 0; w < WORKING_POINTS; w++)
+          setting.coefficient[VARIABLES * COEFFICIENT_BITS * w + COEFFICIENT_BITS * v +: COEFFICIENT_BITS] = COEFFICIENT_BITS'(values[w]);
+      end
+      setting.seed_threshold = SEED_THRESHOLD_BITS'($urandom_range(1500, 200));
+      setting.object_threshold = OBJECT_THRESHOLD_BITS'($urandom_range(object_high, object_low));
+      return setting;
+    endfunction
+
+    function void set_coefficient(ref config_t setting, input int point, input int variable, input int value);
+      setting.coefficient[VARIABLES * COEFFICIENT_BITS * point + COEFFICIENT_BITS * variable +: COEFFICIENT_BITS] = COEFFICIENT_BITS'(value);
+    endfunction
+
+    // Core side: inputs as the design sees them, the timer and the expected frames
+
+    function void core_reset_seen();
+      timer.clear();
+      for (int r = 0; r < STREAMS; r++)
+        current[r] = null;
+      active = '0;
+      sticky_alignment = '0;
+      sticky_stale = '0;
+    endfunction
+
+    function void take_beat(int stream);
+      stream_record record;
+      int index;
+      record = current[stream];
+      for (int j = 0; j < 3; j++) begin
+        index = 3 * record.beats + j;
+        if (index < 80) begin
+          record.cells[index] = sc_data[BEAT_BITS * stream + SUPERCELL_BITS * j +: SUPERCELL_BITS];
+          if (index % WORD_SUPERCELLS == WORD_SUPERCELLS - 1) begin
+            record.complete[index / WORD_SUPERCELLS] = 1'b1;
+            record.finished[index / WORD_SUPERCELLS] = core_cycle;
+          end
+        end
+      end
+      record.beats++;
+    endfunction
+
+    function void observe_inputs();
+      bit [STREAMS-1:0] starts;
+      expected_crossing entry;
+
+      starts = sc_start & sc_valid;
+      if (sc_valid != '0)
+        last_valid_cycle = core_cycle;
+      if (core_low_edges > 0)
+        return;
+      if (core_cycle == core_release_cycle) begin
+        if (starts != '0)
+          $display("core cycle %0d: starts %03h in the first cycle after the core reset, to be ignored", core_cycle, starts);
+        return;
+      end
+      if (core_cycle <= core_release_cycle + RELEASE_WINDOW) begin
+        if (starts != '0)
+          bench_fault("a stream starts while the core reset is being released");
+        return;
+      end
+
+      // follow each stream's gearbox
+      for (int r = 0; r < STREAMS; r++) begin
+        if (starts[r])
+          current[r] = new(core_cycle);
+        if (sc_valid[r] && current[r] != null)
+          if (current[r].beats < BEATS_PER_CROSSING)
+            take_beat(r);
+      end
+
+      // run the timer and queue the launched crossing
+      timer.step(core_cycle, starts);
+      if (timer.launched) begin
+        entry = new();
+        entry.number = timer.launch_number;
+        entry.phase = timer.launch_phase;
+        entry.mask = timer.launch_mask;
+        entry.alignment = timer.launch_alignment;
+        entry.setting = active;
+        entry.judged = checking;
+        for (int r = 0; r < STREAMS; r++)
+          entry.rows[r] = timer.launch_mask[r] ? current[r] : null;
+        pending.push_back(entry);
+      end
+    endfunction
+
+    function void expected_frame(expected_crossing entry, output frame_t frame);
+      bit [WORDS_PER_CROSSING-1:0] complete [STREAMS];
+      int late;
+
+      finder.setting = entry.setting;
+      for (int r = 0; r < STREAMS; r++) begin
+        complete[r] = '0;
+        for (int i = 0; i < 80; i++)
+          finder.cells[r][i] = '0;
+        if (entry.rows[r] == null)
+          continue;
+        for (int i = 0; i < 80; i++)
+          finder.cells[r][i] = entry.rows[r].cells[i];
+        complete[r] = entry.rows[r].complete;
+        for (int w = 0; w < WORDS_PER_CROSSING; w++) begin
+          late = entry.rows[r].finished[w] - (entry.phase + word_beat(w));
+          if (entry.judged && complete[r][w] && late > PHASE_TOLERANCE)
+            bench_fault($sformatf("stream %0d word %0d of crossing %0d arrives %0d cycles late", r, w, entry.number, late));
+        end
+      end
+      finder.build_frame(CROSSING_NUMBER_BITS'(entry.number), entry.alignment, entry.mask, complete, frame);
+    endfunction
+
+    function string describe_header(bit [63:0] word);
+      return $sformatf("number %0d alignment %03h stale %03h tiles %08h", word[HEADER_NUMBER_LSB +: 12],
+                       word[HEADER_ALIGNMENT_LSB +: 10], word[HEADER_STALE_LSB +: 10], word[31:0]);
+    endfunction
+
+    function void check_probes(expected_crossing entry);
+      bit [31:0] slot;
+      int found;
+      int wrong;
+      for (int i = 0; i < probes.size(); i++) begin
+        if (probes[i].phase != entry.phase)
+          continue;
+        found = 0;
+        wrong = 0;
+        for (int tile = probes[i].tile_low; tile <= probes[i].tile_high; tile++)
+          for (int s = 0; s < OBJECTS_PER_TILE; s++) begin
+            slot = frame_seen[1 + (4 * tile + s) / 2][32 * ((4 * tile + s) % 2) +: 32];
+            if (slot[OBJECT_USED_BIT] && int'(slot[OBJECT_ETA_LSB +: ETA_BITS]) >= probes[i].eta_low
+                && int'(slot[OBJECT_ETA_LSB +: ETA_BITS]) <= probes[i].eta_high) begin
+              found++;
+              if (probes[i].energy >= 0 && int'(slot[OBJECT_ET_LSB +: SUM_BITS]) != probes[i].energy)
+                wrong = int'(slot[OBJECT_ET_LSB +: SUM_BITS]);
+            end
+          end
+        if (found != probes[i].count)
+          fail($sformatf("crossing %0d %s: expected %0d objects, observed %0d", entry.number, probes[i].name, probes[i].count, found));
+        else if (wrong != 0)
+          fail($sformatf("crossing %0d %s: expected energy %0d, observed %0d", entry.number, probes[i].name, probes[i].energy, wrong));
+        probes.delete(i);
+        i--;
+      end
+
+      // Streams at most three cycles off their phase lose nothing, so no read met a write on one address.
+      assert ((frame_seen[0][HEADER_STALE_LSB +: STREAMS] & clean_streams & entry.mask) == '0)
+      else fail($sformatf("crossing %0d: stale flags %03h on streams that were at most 3 cycles late",
+                          entry.number, frame_seen[0][HEADER_STALE_LSB +: STREAMS] & clean_streams & entry.mask));
+    endfunction
+
+    function void frame_done();
+      int latency;
+      object_t found;
+      if (!frame_crossing.judged)
+        return;
+      latency = core_cycle - frame_crossing.phase;
+      frames_checked++;
+      if (latency_reference < 0)
+        latency_reference = latency;
+      if (latency != latency_reference)
+        fail($sformatf("crossing %0d latency %0d, earlier crossings %0d", frame_crossing.number, latency, latency_reference));
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("crossing %0d latency %0d is over the limit of %0d", frame_crossing.number, latency, LATENCY_LIMIT));
+      if (latency < latency_low)
+        latency_low = latency;
+      if (latency > latency_high)
+        latency_high = latency;
+      timer.flight_cycles = latency_reference + 1;
+
+      // count what the frame exercised
+      for (int tile = 0; tile < TILES; tile++) begin
+        objects_seen += int'(frame_expected[0][4 * tile +: 3]);
+        overflows_seen += int'(frame_expected[0][4 * tile + 3]);
+      end
+      aligned_flags_seen += $countones(frame_expected[0][HEADER_ALIGNMENT_LSB +: STREAMS]);
+      stale_flags_seen += $countones(frame_expected[0][HEADER_STALE_LSB +: STREAMS]);
+      for (int g = 0; g < TILES * OBJECTS_PER_TILE; g++) begin
+        found = frame_expected[1 + g / 2][32 * (g % 2) +: 32];
+        if (found.used) begin
+          levels_seen[VARIABLE_RETA][found.reta]++;
+          levels_seen[VARIABLE_RHAD][found.rhad]++;
+          levels_seen[VARIABLE_WIDTH][found.width]++;
+        end
+      end
+
+      if (core_low_edges == 0) begin
+        sticky_alignment |= frame_expected[0][HEADER_ALIGNMENT_LSB +: STREAMS];
+        sticky_stale |= frame_expected[0][HEADER_STALE_LSB +: STREAMS];
+      end
+      check_probes(frame_crossing);
+    endfunction
+
+    function void compare_word(int word);
+      frame_seen[word] = tob_data;
+      if (!checking || !frame_crossing.judged || tob_data === frame_expected[word])
+        return;
+      if (word == 0)
+        fail($sformatf("crossing %0d header: expected %s, observed %s", frame_crossing.number,
+                       describe_header(frame_expected[0]), describe_header(tob_data)));
+      else
+        fail($sformatf("crossing %0d word %0d: expected %016h, observed %016h", frame_crossing.number, word,
+                       frame_expected[word], tob_data));
+    endfunction
+
+    function void check_outputs();
+      bit in_reset;
+      bit grace;
+
+      in_reset = core_low_edges > 0;
+      grace = in_reset && core_cycle - core_assert_cycle < CORE_RESET_GRACE;
+
+      // hold the output quiet through a core reset
+      if (in_reset && !grace) begin
+        if (tob_valid !== 1'b0 || tob_frame !== 1'b0)
+          fail($sformatf("tob_valid %b tob_frame %b during core reset", tob_valid, tob_frame));
+        if (frame_word >= 0)
+          frames_cut++;
+        frame_word = -1;
+        pending.delete();
+        return;
+      end
+
+      // until the reset acts, follow only a frame that is already running
+      if (grace && !(tob_valid === 1'b1 && tob_frame === 1'b0 && frame_word >= 1 && !frame_unexpected)) begin
+        if (frame_word >= 1)
+          frames_cut++;
+        frame_word = -1;
+        return;
+      end
+
+      // a frame that stops early is only allowed around a core reset
+      if (tob_valid !== 1'b1) begin
+        if (tob_valid !== 1'b0 || tob_frame !== 1'b0 || tob_data !== '0)
+          fail($sformatf("idle output not zero: valid %b frame %b data %016h", tob_valid, tob_frame, tob_data));
+        if (frame_word >= 1) begin
+          if (in_reset || core_cycle - core_release_cycle < CORE_RESET_GRACE)
+            frames_cut++;
+          else if (!frame_unexpected)
+            fail($sformatf("frame of crossing %0d stops after %0d words", frame_crossing.number, frame_word));
+        end
+        frame_word = -1;
+        if (!in_reset && pending.size() > 0) begin
+          if (core_cycle > pending[0].phase + LATENCY_LIMIT - FRAME_WORDS + 1) begin
+            if (checking)
+              fail($sformatf("no frame for crossing %0d (phase point %0d) within the latency limit", pending[0].number, pending[0].phase));
+            void'(pending.pop_front());
+          end
+        end
+        return;
+      end
+
+      // start a frame
+      if (tob_frame === 1'b1) begin
+        if (frame_word >= 1 && !frame_unexpected && !in_reset)
+          fail($sformatf("frame of crossing %0d stops after %0d words for a new frame", frame_crossing.number, frame_word));
+        if (measure_interval && last_frame_start >= 0) begin
+          if (core_cycle - last_frame_start > interval_high)
+            interval_high = core_cycle - last_frame_start;
+          if (core_cycle - last_frame_start < interval_low)
+            interval_low = core_cycle - last_frame_start;
+        end
+        last_frame_start = core_cycle;
+        if (pending.size() == 0) begin
+          if (checking)
+            fail($sformatf("unexpected frame: %s", describe_header(tob_data)));
+          frame_unexpected = 1'b1;
+          frame_word = 1;
+          return;
+        end
+        frame_unexpected = 1'b0;
+        frame_crossing = pending.pop_front();
+        expected_frame(frame_crossing, frame_expected);
+        compare_word(0);
+        frame_word = 1;
+        return;
+      end
+
+      // continue a frame
+      if (tob_frame !== 1'b0)
+        fail("tob_frame unknown");
+      if (frame_word < 1) begin
+        fail($sformatf("tob_valid without a frame: %016h", tob_data));
+        return;
+      end
+      if (frame_word >= FRAME_WORDS) begin
+        fail("frame longer than 17 words");
+        return;
+      end
+      if (!frame_unexpected)
+        compare_word(frame_word);
+      frame_word++;
+      if (frame_word == FRAME_WORDS) begin
+        if (!frame_unexpected)
+          frame_done();
+        frame_word = -1;
+      end
+    endfunction
+
+    // Core clock edge: judge the outputs, follow the inputs, choose the next inputs
+    function void core_edge();
+      if (core_rst_n !== 1'b1) begin
+        if (core_low_edges == 0) begin
+          core_assert_cycle = core_cycle;
+          core_reset_seen();
+        end
+        core_low_edges++;
+      end else if (core_low_edges > 0) begin
+        core_low_edges = 0;
+        core_release_cycle = core_cycle;
+      end
+      check_outputs();
+      observe_inputs();
+      drive_inputs(core_cycle + 1);
+      core_cycle++;
+    endfunction
+
+    // Ring side
+
+    function int expected_outcome(int kind);
+      int idle;
+      int settled;
+      if (request_override != EXPECT_AUTO)
+        return request_override;
+      if (core_low_edges > 0)
+        return core_cycle - core_assert_cycle > 4 * CORE_RESET_CYCLES ? EXPECT_REFUSED : EXPECT_EITHER;
+      settled = core_cycle - core_release_cycle;
+      if (settled < RELEASE_SETTLE)
+        return EXPECT_EITHER;
+      if (kind == RING_CAPTURE)
+        return EXPECT_DONE;
+      idle = core_cycle - last_valid_cycle < settled ? core_cycle - last_valid_cycle : settled;
+      if (idle >= IDLE_SAFE && pending.size() == 0 && frame_word < 0)
+        return EXPECT_DONE;
+      if (idle < IDLE_SHORT)
+        return EXPECT_REFUSED;
+      return EXPECT_EITHER;
+    endfunction
+
+    function void open_request(int kind);
+      request_kind = kind;
+      request_wait = REQUEST_CYCLES;
+      request_expect = expected_outcome(kind);
+      if (request_expect == EXPECT_DONE && kind == RING_UPDATE)
+        active = ring_config(shadow, 1'b1);
+      if (request_expect == EXPECT_DONE && kind == RING_CAPTURE) begin
+        capture_image = ring_image(active, status_word(OUTCOME_DONE, sticky_alignment, sticky_stale, active.enable));
+        sticky_alignment = '0;
+        sticky_stale = '0;
+      end
+    endfunction
+
+    function void close_request();
+      case (request_expect)
+        EXPECT_DONE: begin
+          requests_done++;
+          if (request_kind == RING_UPDATE) begin
+            shadow[1:0] = OUTCOME_DONE;
+          end else begin
+            shadow = capture_image;
+            shadow_known = '1;
+          end
+        end
+        EXPECT_REFUSED: begin
+          requests_refused++;
+          shadow[1:0] = request_kind == RING_UPDATE ? OUTCOME_UPDATE_REFUSED : OUTCOME_CAPTURE_REFUSED;
+        end
+        default: begin
+          if (request_kind == RING_UPDATE)
+            shadow_known[1:0] = '0;
+          else
+            shadow_known = '0;
+        end
+      endcase
+    endfunction
+
+    // Ring clock edge: check ring_dout against the shadow, apply the sampled access, choose the next
+    function void ring_edge();
+      int next;
+
+      if (ring_rst_n !== 1'b1) begin
+        if (ring_low_edges == 0) begin
+          shadow = '0;
+          shadow_known = '1;
+          request_wait = 0;
+        end
+        ring_low_edges++;
+        if (ring_low_edges >= RING_RESET_GRACE && ring_dout !== 1'b0)
+          fail($sformatf("ring_dout %b during ring reset", ring_dout));
+      end else begin
+        if (ring_low_edges > 0) begin
+          ring_low_edges = 0;
+          ring_release_edge = ring_cycle;
+        end
+
+        // check ring_dout before this edge moves it
+        if (request_wait == 0 && shadow_known[0] && ring_dout !== shadow[0])
+          fail($sformatf("ring_dout %b, expected %b", ring_dout, shadow[0]));
+        if (ring_collect && (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE))
+          collected.push_back(ring_dout);
+
+        // apply the access that this edge samples
+        if (ring_driven != RING_IDLE) begin
+          if (ring_cycle == ring_release_edge) begin
+            $display("ring cycle %0d: access %0d in the first cycle after the ring reset, to be ignored", ring_cycle, ring_driven);
+          end else if (ring_cycle <= ring_release_edge + RELEASE_WINDOW) begin
+            bench_fault("a ring access while the ring reset is being released");
+          end else if (request_wait > 0) begin
+            bench_fault("a ring access while a request is open");
+          end else if (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE) begin
+            shadow = {ring_driven == RING_SHIFT_ONE, shadow[RING_BITS-1:1]};
+            shadow_known = {1'b1, shadow_known[RING_BITS-1:1]};
+          end else begin
+            open_request(ring_driven);
+          end
+        end else if (request_wait > 0) begin
+          request_wait--;
+          if (request_wait == 0)
+            close_request();
+        end
+      end
+
+      // drive the next access
+      next = RING_IDLE;
+      if (request_wait == 0 && ring_actions.size() > 0)
+        next = ring_actions.pop_front();
+      ring_driven = next;
+      next_shift = next == RING_SHIFT_ZERO || next == RING_SHIFT_ONE;
+      next_din = next == RING_SHIFT_ONE || (next == RING_IDLE && $urandom % 2 == 1);
+      next_update = next == RING_UPDATE;
+      next_capture = next == RING_CAPTURE;
+      ring_cycle++;
+    endfunction
+
+    bench_step steps [$];
+    config_t saved_first;
+    crossing_t stored [$];
+    config_t saved_second;
+    int test_crossings = 200;
+    int handshake_sweep = REQUEST_CYCLES * 12;
+
+    function bench_step step(int kind, int count = 0);
+      bench_step item;
+      item = new();
+      item.kind = kind;
+      item.count = count;
+      item.argument = 0;
+      item.delay = 0.0;
+      item.image = '0;
+      item.first = '0;
+      item.second = '0;
+      item.name = "";
+      steps.push_back(item);
+      return item;
+    endfunction
+
+    function void wait_delay(real delay);
+      bench_step item;
+      item = step(STEP_DELAY);
+      item.delay = delay;
+    endfunction
+
+    function void call(int code, int argument = 0);
+      bench_step item;
+      item = step(STEP_CALL, code);
+      item.argument = argument;
+    endfunction
+
+    function void expect_outcome(int outcome, string name);
+      bench_step item;
+      item = step(STEP_EXPECT, outcome);
+      item.name = name;
+    endfunction
+
+    function void ring_load(bit [RING_BITS-1:0] image);
+      bench_step item;
+      item = step(STEP_RING_LOAD);
+      item.image = image;
+    endfunction
+
+    function void resolve(config_t first, config_t second, string name);
+      bench_step item;
+      item = step(STEP_RESOLVE);
+      item.first = first;
+      item.second = second;
+      item.name = name;
+    endfunction
+
+    // Load and commit a configuration; the status bits shifted in are junk and must never be committed
+    function void configure(config_t setting);
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      ring_load(ring_image(setting, $urandom));
+      void'(step(STEP_RING_REQUEST, RING_UPDATE));
+      expect_outcome(EXPECT_DONE, "configuration requested while the design cannot take it");
+    endfunction
+
+    // Commit the configuration that the ring already holds
+    function void recommit();
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      void'(step(STEP_RING_REQUEST, RING_UPDATE));
+      expect_outcome(EXPECT_DONE, "update requested while the design cannot take it");
+    endfunction
+
+    // Capture the active configuration and read it back, leaving the same configuration in the ring
+    function void capture_check();
+      void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+      void'(step(STEP_RING_LOAD_ACTIVE));
+    endfunction
+
+    function void core_reset_pulse(int cycles);
+      wait_delay(0.05 + 0.6 * core_period * ($urandom % 100) / 100.0);
+      void'(step(STEP_CORE_PIN, 0));
+      void'(step(STEP_CORE_WAIT, cycles));
+      wait_delay(0.05 + 0.6 * core_period * ($urandom % 100) / 100.0);
+      void'(step(STEP_CORE_PIN, 1));
+    endfunction
+
+    function void ring_reset_pulse(int cycles);
+      wait_delay(0.2 + 8.0 * ($urandom % 100) / 100.0);
+      void'(step(STEP_RING_PIN, 0));
+      void'(step(STEP_RING_WAIT, cycles));
+      wait_delay(0.2 + 8.0 * ($urandom % 100) / 100.0);
+      void'(step(STEP_RING_PIN, 1));
+    endfunction
+
+    // Ring reset of minimum length with an access in the first ring cycle after it
+    function void ring_reset_then(int access);
+      void'(step(STEP_RING_PIN, 0));
+      void'(step(STEP_UNTIL_RING_LOW, RING_RESET_CYCLES - 1));
+      void'(step(STEP_RING_PUSH, access));
+      void'(step(STEP_UNTIL_RING_LOW, RING_RESET_CYCLES));
+      wait_delay(0.5);
+      void'(step(STEP_RING_PIN, 1));
+      void'(step(STEP_RING_WAIT, REQUEST_CYCLES));
+    endfunction
+
+    // Both resets from time zero, then the first configuration
+    function void start_run(config_t setting);
+      active = '0;
+      void'(step(STEP_RING_WAIT, RING_RESET_CYCLES + 2));
+      wait_delay(1.3);
+      void'(step(STEP_RING_PIN, 1));
+      void'(step(STEP_CORE_WAIT, 5));
+      wait_delay(0.2);
+      void'(step(STEP_CORE_PIN, 1));
+      void'(step(STEP_RING_WAIT, 2 * RELEASE_WINDOW));
+      void'(step(STEP_CORE_WAIT, 300));
+      configure(setting);
+    endfunction
+
+    function bit ring_busy();
+      return ring_actions.size() > 0 || request_wait > 0 || ring_driven != RING_IDLE;
+    endfunction
+
+    function bit quiet(int idle);
+      return traffic_done() && pending.size() == 0 && frame_word < 0 && core_cycle - last_valid_cycle >= idle
+             && core_cycle - core_release_cycle >= idle + RELEASE_SETTLE;
+    endfunction
+
+    function void ring_push_bits(bit [RING_BITS-1:0] image, int bits);
+      collected.delete();
+      ring_collect = 1'b1;
+      for (int i = 0; i < bits; i++)
+        ring_actions.push_back(image[i] ? RING_SHIFT_ONE : RING_SHIFT_ZERO);
+    endfunction
+
+    function bit [RING_BITS-1:0] collected_image();
+      bit [RING_BITS-1:0] image;
+      image = '0;
+      for (int i = 0; i < RING_BITS && i < collected.size(); i++)
+        image[i] = collected[i];
+      return image;
+    endfunction
+
+    // Compare a captured image with the configurations that may be active
+    function void resolve_capture(config_t first, config_t second, string name);
+      bit [RING_BITS-1:0] image;
+      config_t seen;
+      image = collected_image();
+      seen = ring_config(image, image[STATUS_ENABLE_BIT]);
+      if (image[STATUS_BITS-1:0] != status_word(OUTCOME_DONE, '0, '0, seen.enable))
+        fail($sformatf("%s: captured status %08h, expected %08h", name, image[STATUS_BITS-1:0],
+                       status_word(OUTCOME_DONE, '0, '0, seen.enable)));
+      if (seen == first)
+        active = first;
+      else if (seen == second)
+        active = second;
+      else begin
+        fail($sformatf("%s: captured configuration %h matches neither %h nor %h", name, seen, first, second));
+        active = seen;
+      end
+    endfunction
+
+    function void call_action(int code, int argument);
+      int offsets [STREAMS];
+      case (code)
+        CALL_JUNK: junk_level = argument;
+        CALL_CHECKING: checking = argument[0];
+        CALL_MEASURE: measure_interval = argument[0];
+        CALL_STOP_TRAFFIC: stop_traffic();
+        CALL_CLEAR_RING: ring_actions.delete();
+        CALL_FIRST_CYCLE_TRAFFIC: begin
+          on_time(offsets);
+          fill_mix(0);
+          add_crossing(core_cycle + 1, offsets);
+          send_run(core_cycle + 1 + CROSSING_CYCLES, 3, offsets, 0);
+        end
+        CALL_RELEASE_AT: begin
+          if (core_cycle != argument)
+            bench_fault("core reset release missed the crossing start");
+        end
+        CALL_WORKLOAD_END: begin
+          $display("FIGURE frame_interval_cycles %0d", interval_high);
+          if (interval_high != CROSSING_CYCLES || interval_low != CROSSING_CYCLES)
+            fail($sformatf("frame starts %0d to %0d cycles apart with back-to-back input", interval_low, interval_high));
+          if (frames_checked != argument)
+            fail($sformatf("%0d frames for %0d crossings", frames_checked, argument));
+        end
+        default: bench_fault("unknown call");
+      endcase
+    endfunction
+
+    // Perform a step that needs no wait
+    function void untimed_step(bench_step item);
+      case (item.kind)
+        STEP_RING_LOAD: ring_push_bits(item.image, RING_BITS);
+        STEP_RING_LOAD_ACTIVE: ring_push_bits(ring_image(active, $urandom), RING_BITS);
+        STEP_RING_PEEK: ring_push_bits({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom}, item.count);
+        STEP_RING_PUSH: ring_actions.push_back(item.count);
+        STEP_RING_REQUEST: ring_actions.push_back(item.count);
+        STEP_RING_DRAIN: begin
+        end
+        STEP_EXPECT: begin
+          if (request_expect != item.count)
+            bench_fault(item.name);
+        end
+        STEP_OVERRIDE: request_override = item.count;
+        STEP_RESOLVE: resolve_capture(item.first, item.second, item.name);
+        STEP_CALL: call_action(item.count, item.argument);
+        default: bench_fault("unknown step");
+      endcase
+    endfunction
+
+    function void add_probe(int phase, int tile_low, int tile_high, int eta_low, int eta_high,
+                            int count, int energy, string name);
+      frame_probe probe;
+      probe = new();
+      probe.phase = phase;
+      probe.tile_low = tile_low;
+      probe.tile_high = tile_high;
+      probe.eta_low = eta_low - 4;
+      probe.eta_high = eta_high - 4;
+      probe.count = count;
+      probe.energy = energy;
+      probe.name = name;
+      probes.push_back(probe);
+    endfunction
+
+    // First phase point that leaves room to schedule
+    function int next_phase();
+      return core_cycle + 8;
+    endfunction
+
+    // Back-to-back crossings of one data mix, every stream at its offset
+    function void send_run(int phase, int count, int offsets [STREAMS], int kind);
+      for (int k = 0; k < count; k++) begin
+        fill_mix(kind < 0 ? $urandom_range(4, 0) : kind);
+        add_crossing(phase + CROSSING_CYCLES * k, offsets);
+      end
+    endfunction
+
+    function void finish_run();
+      string line;
+      if (frames_checked > 0) begin
+        $display("FIGURE latency_cycles %0d", latency_high);
+        $display("FIGURE latency_spread_cycles %0d", latency_high - latency_low);
+      end
+      if (probes.size() > 0)
+        fail($sformatf("%0d explicit frame checks never ran", probes.size()));
+      $display("test %s: %0d frames checked, %0d cut by reset, %0d requests done, %0d refused",
+               test_name, frames_checked, frames_cut, requests_done, requests_refused);
+      $display("test %s: %0d objects, %0d tile overflows, %0d alignment flags, %0d stale flags",
+               test_name, objects_seen, overflows_seen, aligned_flags_seen, stale_flags_seen);
+      for (int v = 0; v < VARIABLES; v++) begin
+        line = "";
+        for (int n = 0; n <= WORKING_POINTS; n++)
+          line = {line, $sformatf(" %0d", levels_seen[v][n])};
+        $display("test %s: variable %0d objects per level:%s", test_name, v, line);
+      end
+      if (errors == 0 && frames_checked > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors, %0d frames checked", errors, frames_checked);
+      $finish;
+    endfunction
+
+    // Tests
+
+    // Ratios, as coefficients, of one variable over the objects in the stored crossings
+    function void collect_ratios(config_t setting, int variable, ref int ratios [$]);
+      bit kept;
+      object_t found;
+      finder.setting = setting;
+      foreach (stored[k]) begin
+        finder.cells = stored[k];
+        for (int tile = 0; tile < TILES; tile++)
+          for (int eta = 4; eta < 4 + SEEDS_PER_CROSSING; eta++) begin
+            finder.evaluate(tile, eta, kept, found);
+            if (kept && finder.denominator[variable] != 0)
+              ratios.push_back(int'(longint'(finder.numerator[variable]) * 256 / finder.denominator[variable]));
+          end
+      end
+    endfunction
+
+    // Coefficients taken from the ratios of objects in the stored crossings, so that many tests land near
+    // their boundary and every bit of the products matters
+    function config_t tuned_config(config_t setting);
+      int ratios [$];
+      int values [WORKING_POINTS];
+      int swap;
+
+      for (int v = 0; v < VARIABLES; v++) begin
+        ratios.delete();
+        collect_ratios(setting, v, ratios);
+        if (ratios.size() == 0)
+          continue;
+        for (int w = 0; w < WORKING_POINTS; w++) begin
+          values[w] = ratios[$urandom_range(ratios.size() - 1, 0)];
+          if (values[w] > 4095)
+            values[w] = 4095;
+        end
+        for (int i = 0; i < WORKING_POINTS; i++)
+          for (int j = 0; j + 1 < WORKING_POINTS - i; j++)
+            if (values[j] > values[j + 1]) begin
+              swap = values[j];
+              values[j] = values[j + 1];
+              values[j + 1] = swap;
+            end
+        for (int w = 0; w < WORKING_POINTS; w++)
+          set_coefficient(setting, w, v, values[w]);
+      end
+      return setting;
+    endfunction
+
+    // Sustained back-to-back crossings with random data on every stream
+    function bit test_workload(int stage);
+      int offsets [STREAMS];
+      case (stage)
+        0: begin
+          saved_first = random_config(3000, 12000);
+          start_run(saved_first);
+          capture_check();
+        end
+        1: begin
+          // draw the crossings first and set the coefficients from them
+          for (int k = 0; k < test_crossings; k++) begin
+            fill_mix($urandom_range(4, 0));
+            stored.push_back(scratch);
+          end
+          configure(tuned_config(saved_first));
+          capture_check();
+        end
+        2: begin
+          $display("workload: %0d crossings", test_crossings);
+          junk_level = 1;
+          clean_streams = '1;
+          for (int r = 0; r < STREAMS; r++)
+            offsets[r] = $urandom % 2 ? 0 : $urandom_range(PHASE_TOLERANCE, 0);
+          measure_interval = 1'b1;
+          foreach (stored[k]) begin
+            scratch = stored[k];
+            add_crossing(next_phase() + CROSSING_CYCLES * k, offsets);
+          end
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          call(CALL_MEASURE, 0);
+          call(CALL_JUNK, 0);
+          capture_check();
+          call(CALL_WORKLOAD_END, test_crossings);
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    // Tied local maxima and the tied neighbour row
+    function bit test_ties(int stage);
+      config_t setting;
+      int offsets [STREAMS];
+      int phase;
+      int value;
+
+      if (stage == 0) begin
+        setting = random_config(0, 0);
+        setting.seed_threshold = 100;
+        setting.object_threshold = 0;
+        start_run(setting);
+        return 1'b1;
+      end
+      if (stage > 1)
+        return 1'b0;
+
+      clean_streams = '1;
+      on_time(offsets);
+      phase = next_phase() + 10;
+      value = 3000;
+
+      // pairs in every direction, a block, and a tower boundary
+      $display("ties: pairs and blocks");
+      fill_range(0, 15);
+      set_middle(2, 6, value);
+      set_middle(2, 7, value);
+      add_probe(phase, 1, 1, 6, 7, 1, -1, "tied eta pair");
+      set_middle(4, 10, value);
+      set_middle(5, 10, value);
+      add_probe(phase, 3, 4, 10, 10, 1, -1, "tied phi pair across tiles 3 and 4");
+      set_middle(7, 5, value);
+      set_middle(8, 6, value);
+      add_probe(phase, 6, 7, 5, 6, 1, -1, "tied diagonal pair");
+      set_middle(4, 14, 4095);
+      set_middle(5, 13, 4095);
+      add_probe(phase, 3, 4, 13, 14, 1, -1, "saturated anti-diagonal pair");
+      set_middle(1, 20, value);
+      set_middle(1, 21, value);
+      set_middle(2, 20, value);
+      set_middle(2, 21, value);
+      add_probe(phase, 0, 1, 20, 21, 1, -1, "tied 2x2 block");
+      set_middle(7, 23, value);
+      set_middle(7, 24, value);
+      add_probe(phase, 6, 6, 23, 24, 1, -1, "tied eta pair across a tower boundary");
+      set_middle(4, 19, value);
+      set_middle(5, 20, value);
+      add_probe(phase, 3, 4, 19, 20, 1, -1, "tied diagonal across a tower boundary");
+      add_crossing(phase, offsets);
+      phase += CROSSING_CYCLES;
+
+      // boundaries of the chip and longer runs of equal cells
+      fill_range(0, 15);
+      set_middle(6, 7, value);
+      set_middle(5, 8, value);
+      add_probe(phase, 4, 5, 7, 8, 1, -1, "tied anti-diagonal across a tower boundary");
+      set_middle(7, 11, value);
+      set_middle(7, 12, value);
+      set_middle(8, 11, value);
+      set_middle(8, 12, value);
+      add_probe(phase, 6, 7, 11, 12, 1, -1, "tied 2x2 block across a tower boundary");
+      set_middle(1, 25, value);
+      set_middle(0, 25, value);
+      add_probe(phase, 0, 0, 25, 25, 0, -1, "tie with the lower halo row");
+      set_middle(8, 5, value);
+      set_middle(9, 5, value);
+      add_probe(phase, 7, 7, 5, 5, 1, -1, "tie with the upper halo row");
+      set_middle(2, 4, value);
+      set_middle(2, 3, value);
+      add_probe(phase, 1, 1, 4, 4, 0, -1, "tie with the lower halo tower");
+      set_middle(3, 27, value);
+      set_middle(3, 28, value);
+      add_probe(phase, 2, 2, 27, 27, 1, -1, "tie with the upper halo tower");
+      set_middle(4, 15, value);
+      set_middle(4, 16, value);
+      set_middle(4, 17, value);
+      add_probe(phase, 3, 3, 15, 17, 1, -1, "three equal cells in a row");
+      set_middle(5, 20, value);
+      set_middle(5, 21, value + 1);
+      add_probe(phase, 4, 4, 21, 21, 1, -1, "near tie, higher cell");
+      add_probe(phase, 4, 4, 20, 20, 0, -1, "near tie, lower cell");
+      add_crossing(phase, offsets);
+      phase += CROSSING_CYCLES;
+
+      // a 3x3 block of equal cells
+      fill_range(0, 15);
+      for (int row = 2; row <= 4; row++)
+        for (int eta = 9; eta <= 11; eta++)
+          set_middle(row, eta, value);
+      add_probe(phase, 1, 3, 9, 11, 1, -1, "tied 3x3 block");
+      add_crossing(phase, offsets);
+      phase += CROSSING_CYCLES;
+
+      // equal neighbour rows take r-1
+      $display("ties: neighbour rows");
+      fill_range(0, 0);
+      set_middle(4, 9, 2000);
+      set_middle(3, 8, 300);
+      set_middle(3, 9, 200);
+      set_middle(3, 10, 100);
+      set_middle(5, 8, 100);
+      set_middle(5, 9, 200);
+      set_middle(5, 10, 300);
+      for (int eta = 8; eta <= 10; eta++) begin
+        set_front(4, eta, 50);
+        set_front(3, eta, 400);
+        set_front(5, eta, 10);
+      end
+      set_presampler(4, 2, 30);
+      set_presampler(3, 2, 70);
+      set_presampler(5, 2, 5);
+      add_probe(phase, 3, 3, 9, 9, 1, 2000 + 600 + 150 + 1200 + 30 + 70, "equal neighbour rows take r-1");
+      set_middle(7, 22, 3000);
+      set_middle(6, 21, 500);
+      set_middle(6, 23, 500);
+      set_middle(8, 22, 1000);
+      for (int eta = 21; eta <= 23; eta++) begin
+        set_front(7, eta, 100);
+        set_front(6, eta, 7);
+        set_front(8, eta, 300);
+      end
+      add_probe(phase, 6, 6, 22, 22, 1, 3000 + 1000 + 300 + 21, "equal neighbour rows take r-1, other shape");
+      set_middle(2, 15, 2500);
+      set_middle(1, 16, 400);
+      set_middle(3, 14, 401);
+      for (int eta = 14; eta <= 16; eta++)
+        set_front(3, eta, 20);
+      add_probe(phase, 1, 1, 15, 15, 1, 2500 + 401 + 60, "higher row one count larger takes r+1");
+      add_crossing(phase, offsets);
+      phase += CROSSING_CYCLES;
+
+      // crossings rich in ties everywhere
+      $display("ties: random equal cells");
+      for (int k = 0; k < 16; k++) begin
+        fill_range(0, 50);
+        for (int row = 0; row < STREAMS; row++)
+          for (int eta = 0; eta < MIDDLE_CELLS; eta++)
+            set_middle(row, eta, 1000 * $urandom_range(3, 0) + (k % 2 ? 0 : 4095 - 3000));
+        add_crossing(phase, offsets);
+        phase += CROSSING_CYCLES;
+      end
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      capture_check();
+      return 1'b1;
+    endfunction
+
+    // Every middle cell 4095 except those that carve six seeds into each owned row
+    function void fill_carved(int hadronic, int front);
+      int eta;
+      for (int r = 0; r < STREAMS; r++)
+        for (int i = 0; i < 80; i++)
+          scratch[r][i] = 12'hfff;
+      for (int r = 0; r < STREAMS; r++)
+        for (int t = 0; t < 8; t++)
+          set_hadronic(r, t, hadronic);
+      for (int r = 0; r < STREAMS; r++)
+        for (int e = 0; e < MIDDLE_CELLS; e++)
+          set_front(r, e, front);
+      for (int row = 1; row <= 8; row++)
+        for (int k = 0; k < 6; k++) begin
+          eta = (row % 2 == 0 ? 5 : 7) + 4 * k;
+          set_middle(row - 1, eta - 1, 4094);
+          set_middle(row, eta - 1, 4094);
+          set_middle(row + 1, eta - 1, 4094);
+          set_middle(row - 1, eta, 4094);
+        end
+    endfunction
+
+    // One seed whose three ratios sit exactly on a coefficient of 256
+    function void fill_ratio_edges();
+      fill_range(0, 0);
+      set_middle(4, 8, 100);
+      set_middle(4, 9, 1000);
+      set_middle(4, 10, 100);
+      set_middle(3, 8, 50);
+      set_middle(3, 9, 60);
+      set_middle(3, 10, 50);
+      set_front(4, 8, 7);
+      set_front(4, 10, 7);
+      set_hadronic(4, 2, 1374);
+    endfunction
+
+    // Front cells at d = 0, +1 and +2 of a seed that give 256 A - k B = delta for the width test
+    function bit solve_width(int k, int delta, output int f0, output int f1, output int f2);
+      int a;
+      for (int b = 64 + $urandom_range(200, 0); b < 4000; b++) begin
+        if ((k * b + delta) % 256 != 0)
+          continue;
+        a = (k * b + delta) / 256;
+        f1 = b % 4;
+        f2 = (b - f1) / 4;
+        f0 = a - f1 - f2;
+        if (f0 >= 0 && f0 <= 4095)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Core and environment sums that give 256 core - k environment = delta
+    function bit solve_reta(int k, int delta, output int core, output int environment);
+      for (int c = 1500 + $urandom_range(1500, 0); c < 5000; c++) begin
+        if ((256 * c - delta) % k != 0)
+          continue;
+        environment = (256 * c - delta) / k;
+        core = c;
+        if (environment >= core && environment - core <= 3996)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Presampler and hadronic cells that give 256 ET - k hadronic = delta
+    function bit solve_rhad(int k, int delta, int base, output int presampler, output int hadron);
+      int energy;
+      for (int h = 1 + $urandom_range(300, 0); h <= 4095; h++) begin
+        if ((k * h + delta) % 256 != 0)
+          continue;
+        energy = (k * h + delta) / 256;
+        presampler = energy - base;
+        hadron = h;
+        if (presampler >= 0 && presampler <= 4095)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // One seed in its own row whose three ratios sit on the given coefficients, off by delta
+    function bit place_boundary_seed(int row, int eta, int reta, int rhad, int width, int delta);
+      int f0;
+      int f1;
+      int f2;
+      int core;
+      int environment;
+      int side;
+      int extra;
+      int presampler;
+      int hadron;
+      if (!solve_width(width, delta, f0, f1, f2) || !solve_reta(reta, delta, core, environment))
+        return 1'b0;
+      if (!solve_rhad(rhad, delta, core + f0 + f1, presampler, hadron))
+        return 1'b0;
+      side = core / 10;
+      set_middle(row, eta, core - 2 * side);
+      set_middle(row, eta - 1, side);
+      set_middle(row, eta + 1, side);
+      extra = environment - core;
+      set_middle(row, eta - 3, extra / 4);
+      set_middle(row, eta - 2, extra / 4);
+      set_middle(row, eta + 2, extra / 4);
+      set_middle(row, eta + 3, extra - 3 * (extra / 4));
+      set_front(row, eta, f0);
+      set_front(row, eta + 1, f1);
+      set_front(row, eta + 2, f2);
+      set_presampler(row, eta / 4, presampler);
+      set_hadronic(row, eta / 4, hadron);
+      return 1'b1;
+    endfunction
+
+    // Coefficients for the boundary crossings: ascending and odd, so that every product bit can matter
+    function config_t boundary_config();
+      config_t setting;
+      int ranges [VARIABLES][WORKING_POINTS][2];
+      ranges = '{'{'{131, 169}, '{171, 209}, '{211, 249}},
+                 '{'{601, 899}, '{901, 1299}, '{1301, 1999}},
+                 '{'{101, 249}, '{251, 499}, '{501, 899}}};
+      setting = '0;
+      setting.enable = 1'b1;
+      setting.seed_threshold = 1000;
+      for (int v = 0; v < VARIABLES; v++)
+        for (int w = 0; w < WORKING_POINTS; w++)
+          set_coefficient(setting, w, v, $urandom_range(ranges[v][w][1], ranges[v][w][0]) | 1);
+      return setting;
+    endfunction
+
+    // Every tile gets, for each working point, a seed on the boundary of all three tests of that point
+    function void boundary_set(int phase, config_t setting);
+      int offsets [STREAMS];
+      int etas [WORKING_POINTS];
+      bit placed;
+      bit kept;
+      object_t found;
+      etas = '{5, 13, 21};
+      on_time(offsets);
+      for (int delta = 0; delta >= -1; delta--)
+        for (int parity = 0; parity < 2; parity++) begin
+          fill_range(0, 0);
+          for (int row = 1 + parity; row <= 8; row += 2)
+            for (int w = 0; w < WORKING_POINTS; w++) begin
+              placed = place_boundary_seed(row, etas[w], int'(finder_coefficient(setting, w, VARIABLE_RETA)),
+                                           int'(finder_coefficient(setting, w, VARIABLE_RHAD)),
+                                           int'(finder_coefficient(setting, w, VARIABLE_WIDTH)), delta);
+              if (!placed)
+                bench_fault("no boundary seed for these coefficients");
+            end
+
+          // confirm that each seed sits where it was built to sit
+          finder.setting = setting;
+          finder.cells = scratch;
+          for (int row = 1 + parity; row <= 8; row += 2)
+            for (int w = 0; w < WORKING_POINTS; w++) begin
+              finder.evaluate(row - 1, etas[w], kept, found);
+              if (!kept || found.reta != w + 1 + delta || found.rhad != w + 1 + delta || found.width != w + 1 + delta)
+                bench_fault($sformatf("boundary seed at row %0d eta %0d has levels %0d %0d %0d", row, etas[w],
+                                      found.reta, found.rhad, found.width));
+            end
+          add_crossing(phase, offsets);
+          phase += CROSSING_CYCLES;
+        end
+    endfunction
+
+    function bit [COEFFICIENT_BITS-1:0] finder_coefficient(config_t setting, int point, int variable);
+      return setting.coefficient[VARIABLES * COEFFICIENT_BITS * point + COEFFICIENT_BITS * variable +: COEFFICIENT_BITS];
+    endfunction
+
+    function void saturation_set(int phase);
+      int offsets [STREAMS];
+      on_time(offsets);
+      fill_range(4095, 4095);
+      add_crossing(phase, offsets);
+      add_probe(phase, 0, 7, 4, 27, 0, -1, "all cells 4095");
+      fill_range(0, 0);
+      add_crossing(phase + CROSSING_CYCLES, offsets);
+      add_probe(phase + CROSSING_CYCLES, 0, 7, 4, 27, 0, -1, "all cells zero");
+      fill_carved(4095, 4095);
+      add_crossing(phase + 2 * CROSSING_CYCLES, offsets);
+      fill_carved(0, 4095);
+      add_crossing(phase + 3 * CROSSING_CYCLES, offsets);
+      fill_mix(3);
+      add_crossing(phase + 4 * CROSSING_CYCLES, offsets);
+      fill_mix(4);
+      add_crossing(phase + 5 * CROSSING_CYCLES, offsets);
+      fill_mix(1);
+      add_crossing(phase + 6 * CROSSING_CYCLES, offsets);
+      fill_carved(0, 0);
+      add_crossing(phase + 7 * CROSSING_CYCLES, offsets);
+      fill_ratio_edges();
+      add_crossing(phase + 8 * CROSSING_CYCLES, offsets);
+    endfunction
+
+    // Energy of the first object that a permissive configuration finds in a tile of scratch
+    function int first_energy(int tile);
+      config_t permissive;
+      object_t slots [OBJECTS_PER_TILE];
+      int count;
+      bit overflow;
+      permissive = '0;
+      permissive.enable = 1'b1;
+      finder.setting = permissive;
+      finder.cells = scratch;
+      finder.select(tile, slots, count, overflow);
+      return int'(slots[count > 0 ? count - 1 : 0].energy);
+    endfunction
+
+    // Sums at saturation, crowded tiles, extreme coefficients and thresholds met exactly
+    function bit test_saturation(int stage);
+      config_t setting;
+      clean_streams = '1;
+      if (stage > 0 && stage < 9)
+        saturation_set(next_phase());
+      case (stage)
+        0: begin
+          $display("saturation: coefficients zero");
+          setting = '0;
+          setting.enable = 1'b1;
+          start_run(setting);
+        end
+        1: begin
+          $display("saturation: coefficients 0 and 4095");
+          setting = '0;
+          setting.enable = 1'b1;
+          setting.seed_threshold = 2000;
+          setting.object_threshold = 1000;
+          set_coefficient(setting, 0, VARIABLE_RETA, 0);
+          set_coefficient(setting, 1, VARIABLE_RETA, 95);
+          set_coefficient(setting, 2, VARIABLE_RETA, 4095);
+          set_coefficient(setting, 0, VARIABLE_RHAD, 0);
+          set_coefficient(setting, 1, VARIABLE_RHAD, 4095);
+          set_coefficient(setting, 2, VARIABLE_RHAD, 0);
+          set_coefficient(setting, 0, VARIABLE_WIDTH, 4095);
+          set_coefficient(setting, 1, VARIABLE_WIDTH, 0);
+          set_coefficient(setting, 2, VARIABLE_WIDTH, 0);
+          configure(setting);
+        end
+        2: begin
+          $display("saturation: coefficients 4095");
+          setting = '0;
+          setting.enable = 1'b1;
+          for (int w = 0; w < WORKING_POINTS; w++)
+            for (int v = 0; v < VARIABLES; v++)
+              set_coefficient(setting, w, v, 4095);
+          configure(setting);
+        end
+        3: begin
+          $display("saturation: seed threshold 4095");
+          setting = random_config(0, 0, 1'b1);
+          setting.seed_threshold = 4095;
+          configure(setting);
+        end
+        4: begin
+          $display("saturation: object threshold 65535");
+          setting = random_config(0, 0);
+          setting.seed_threshold = 0;
+          setting.object_threshold = 16'hffff;
+          configure(setting);
+        end
+        5: begin
+          $display("saturation: object threshold equal to an object's energy");
+          setting = random_config(0, 0, 1'b1);
+          setting.seed_threshold = 0;
+          fill_carved(0, 4095);
+          setting.object_threshold = OBJECT_THRESHOLD_BITS'(first_energy(3));
+          configure(setting);
+        end
+        6: begin
+          $display("saturation: crowded tiles");
+          setting = random_config(0, 2000, 1'b1);
+          setting.seed_threshold = 0;
+          configure(setting);
+        end
+        7: begin
+          $display("saturation: ratios equal to the coefficient");
+          setting = '0;
+          setting.enable = 1'b1;
+          setting.seed_threshold = 100;
+          for (int v = 0; v < VARIABLES; v++) begin
+            set_coefficient(setting, 1, v, 256);
+            set_coefficient(setting, 2, v, 257);
+          end
+          configure(setting);
+        end
+        8, 9, 10: begin
+          if (stage > 8)
+            boundary_set(next_phase(), saved_first);
+          $display("saturation: ratios one count either side of the coefficients, set %0d", stage - 7);
+          saved_first = boundary_config();
+          configure(saved_first);
+        end
+        11: begin
+          boundary_set(next_phase(), saved_first);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    // Streams early, late and restarted against the crossing timer
+    function bit test_alignment(int stage);
+      int offsets [STREAMS];
+      int phase;
+      int last;
+      int shift;
+      int low;
+      int high;
+      bit clash;
+
+      case (stage)
+        0: start_run(random_config(2000, 9000, 1'b1));
+        1: begin
+          // a halo stream ten cycles early must not take the phase
+          $display("alignment: halo stream ten cycles early");
+          phase = next_phase() + 20;
+          on_time(offsets);
+          offsets[0] = -10;
+          send_run(phase, 4, offsets, 0);
+          phase += 4 * CROSSING_CYCLES;
+
+          // one stream late and one early by one to five cycles
+          $display("alignment: early and late by 1 to 5");
+          for (int d = 1; d <= 5; d++) begin
+            on_time(offsets);
+            offsets[(2 * d + 1) % STREAMS] = SILENT;
+            fill_mix(0);
+            add_crossing(phase, offsets);
+            phase += CROSSING_CYCLES;
+            on_time(offsets);
+            offsets[(2 * d) % STREAMS] = d;
+            offsets[(2 * d + 1) % STREAMS] = -d;
+            fill_mix(0);
+            add_crossing(phase, offsets);
+            phase += CROSSING_CYCLES;
+            on_time(offsets);
+            offsets[(2 * d) % STREAMS] = SILENT;
+            fill_mix(0);
+            add_crossing(phase, offsets);
+            phase += CROSSING_CYCLES;
+          end
+
+          // a repeated start in mid-crossing
+          $display("alignment: repeated start in mid-crossing");
+          on_time(offsets);
+          fill_mix(0);
+          add_crossing(phase, offsets);
+          fill_mix(2);
+          add_burst(4, phase + 14);
+          phase += CROSSING_CYCLES;
+          send_run(phase, 3, offsets, 0);
+          phase += 3 * CROSSING_CYCLES;
+
+          // short gaps keep the phase
+          $display("alignment: short input gaps");
+          phase += CROSSING_CYCLES;
+          send_run(phase, 2, offsets, 0);
+          phase += 4 * CROSSING_CYCLES;
+          send_run(phase, 2, offsets, 0);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        end
+        2: begin
+          // five streams do not lock the timer, six do
+          $display("alignment: lock needs six streams");
+          phase = next_phase() + 10;
+          for (int r = 0; r < STREAMS; r++)
+            offsets[r] = r < 5 ? 0 : SILENT;
+          fill_mix(0);
+          add_crossing(phase, offsets);
+          phase += CROSSING_CYCLES;
+          offsets[5] = 2;
+          send_run(phase, 2, offsets, 0);
+          phase += 2 * CROSSING_CYCLES;
+          for (int r = 0; r < STREAMS; r++)
+            offsets[r] = r == 5 ? 2 : 0;
+          send_run(phase, 2, offsets, 0);
+          phase += 2 * CROSSING_CYCLES;
+
+          // a new phase is refused while a crossing is in flight
+          $display("alignment: new phase while locked");
+          last = phase - CROSSING_CYCLES;
+          on_time(offsets);
+          offsets[5] = SILENT;
+          shift = 5;
+          do begin
+            clash = 1'b0;
+            low = last + timer.flight_cycles - 6;
+            high = last + timer.flight_cycles + 6;
+            for (int k = 0; k < 6; k++)
+              if (phase + shift + CROSSING_CYCLES * k >= low - 3 && phase + shift + CROSSING_CYCLES * k <= high + 3)
+                clash = 1'b1;
+            if (clash)
+              shift++;
+          end while (clash && shift < 24);
+          send_run(phase + shift, 6, offsets, 0);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        3: begin
+          // end with plain crossings and read the sticky flags
+          on_time(offsets);
+          send_run(next_phase() + 10, 3, offsets, -1);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    // Streams late by up to three cycles keep their data, later ones are flagged and zeroed
+    function bit test_late(int stage);
+      int offsets [STREAMS];
+      int phase;
+
+      if (stage == 0) begin
+        start_run(random_config(2000, 9000, 1'b1));
+        return 1'b1;
+      end
+      if (stage > 1)
+        return 1'b0;
+
+      clean_streams = '1;
+      phase = next_phase() + 10;
+      on_time(offsets);
+      send_run(phase, 2, offsets, -1);
+      phase += 2 * CROSSING_CYCLES;
+
+      // every stream late by zero to three
+      $display("late: streams 0 to 3 cycles late");
+      for (int j = 0; j < 4; j++) begin
+        for (int r = 0; r < STREAMS; r++)
+          offsets[r] = (r + j) % 4;
+        send_run(phase, 2, offsets, -1);
+        phase += 3 * CROSSING_CYCLES;
+      end
+      for (int r = 0; r < STREAMS; r++)
+        offsets[r] = PHASE_TOLERANCE;
+      send_run(phase, 2, offsets, -1);
+      phase += 3 * CROSSING_CYCLES;
+
+      // half the streams four to seven cycles late
+      $display("late: streams 4 to 7 cycles late");
+      for (int j = 0; j < 2; j++) begin
+        for (int r = 0; r < STREAMS; r++)
+          offsets[r] = (r + j) % 2 ? 4 + (r + j) % 4 : 0;
+        send_run(phase, 2, offsets, -1);
+        phase += 3 * CROSSING_CYCLES;
+      end
+
+      // gaps in sc_valid within the tolerance
+      $display("late: valid gaps");
+      for (int k = 0; k < 2; k++) begin
+        fill_mix(1);
+        for (int r = 0; r < STREAMS; r++)
+          if (r == 2)
+            add_burst(r, phase, BEATS_PER_CROSSING - 1, 10, 3);
+          else if (r == 7)
+            add_burst(r, phase + 1, BEATS_PER_CROSSING - 1, 20, 2);
+          else
+            add_burst(r, phase);
+        phase += 2 * CROSSING_CYCLES;
+      end
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      capture_check();
+      return 1'b1;
+    endfunction
+
+    // Silent streams, and old words after a core reset
+    function bit test_freshness(int stage);
+      config_t setting;
+      int offsets [STREAMS];
+      int phase;
+
+      case (stage)
+        0: begin
+          setting = random_config(1000, 1000);
+          setting.seed_threshold = 500;
+          start_run(setting);
+        end
+        1: begin
+          // stream 3 silent for 20 crossings and halo stream 9 for 20 crossings
+          $display("freshness: silent streams");
+          phase = next_phase() + 10;
+          for (int k = 0; k < 32; k++) begin
+            on_time(offsets);
+            if (k >= 2 && k <= 21)
+              offsets[3] = SILENT;
+            if (k >= 5 && k <= 24)
+              offsets[9] = SILENT;
+            fill_mix(-1);
+            add_crossing(phase + CROSSING_CYCLES * k, offsets);
+          end
+          phase += 32 * CROSSING_CYCLES;
+
+          // crossing 32 uses slot 0 and tag 0, like the first crossing after the reset
+          on_time(offsets);
+          fill_mix(0);
+          for (int eta = 28; eta < 32; eta++)
+            set_middle(2, eta, 4000);
+          set_hadronic(2, 7, 4000);
+          add_crossing(phase, offsets);
+
+          // reset after its words are written and before the last ones are read
+          void'(step(STEP_UNTIL_CYCLE, phase + 31));
+          wait_delay(0.1);
+          void'(step(STEP_CORE_PIN, 0));
+          void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES));
+          wait_delay(0.2);
+          void'(step(STEP_CORE_PIN, 1));
+          recommit();
+        end
+        2: begin
+          // stream 2 stops before word 15, stream 6 resumes one crossing late
+          $display("freshness: partial stream after the core reset");
+          phase = next_phase() + 10;
+          on_time(offsets);
+          offsets[6] = SILENT;
+          offsets[2] = SILENT;
+          fill_range(0, 30);
+          put_cluster(2, 27, 3000);
+          for (int eta = 28; eta < 32; eta++)
+            set_middle(2, eta, 0);
+          add_crossing(phase, offsets);
+          add_burst(2, phase, 24);
+          add_probe(phase, 1, 1, 27, 27, 1, -1, "seed beside a word lost after a core reset");
+          on_time(offsets);
+          send_run(phase + CROSSING_CYCLES, 4, offsets, -1);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    // Requests refused and read back, captures in traffic and in reset, a ring reset at an update edge
+    function bit test_ring(int stage);
+      int offsets [STREAMS];
+      real lead [5];
+      bench_step item;
+
+      lead = '{0.05, 0.3, 1.0, 3.0, 9.5};
+      on_time(offsets);
+      clean_streams = '1;
+      if (stage == 0) begin
+        saved_first = random_config(2000, 8000);
+        saved_second = random_config(2000, 8000);
+        start_run(saved_first);
+        capture_check();
+        ring_load(ring_image(saved_second, $urandom));
+      end else if (stage == 1) begin
+        // an update during traffic is refused and read back through the ring
+        $display("ring: update refused during traffic");
+        send_run(next_phase() + 10, 10, offsets, -1);
+        void'(step(STEP_CORE_WAIT, 4 * CROSSING_CYCLES));
+        void'(step(STEP_RING_REQUEST, RING_UPDATE));
+        expect_outcome(EXPECT_REFUSED, "the refused update met no traffic");
+        ring_load(ring_image(saved_second, $urandom));
+      end else if (stage == 2) begin
+        // a capture during traffic reads the active configuration
+        $display("ring: capture during traffic");
+        send_run(next_phase() + 10, 12, offsets, -1);
+        void'(step(STEP_CORE_WAIT, 4 * CROSSING_CYCLES));
+        capture_check();
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      end else if (stage == 3) begin
+        // requests while the core is in reset are refused at once and shifting goes on
+        $display("ring: requests during a core reset");
+        wait_delay(0.3);
+        void'(step(STEP_CORE_PIN, 0));
+        void'(step(STEP_RING_WAIT, 20));
+        void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+        expect_outcome(EXPECT_REFUSED, "the capture did not meet the core reset");
+        ring_load(ring_image(saved_second, $urandom));
+        void'(step(STEP_RING_REQUEST, RING_UPDATE));
+        expect_outcome(EXPECT_REFUSED, "the update did not meet the core reset");
+        ring_load(ring_image(saved_second, $urandom));
+        wait_delay(0.3);
+        void'(step(STEP_CORE_PIN, 1));
+        void'(step(STEP_CORE_WAIT, 300));
+        capture_check();
+      end else if (stage < 9) begin
+        // a ring reset just before the edge that takes an update
+        $display("ring: ring reset %.2f ns before an update edge", lead[stage - 4]);
+        saved_first = active;
+        saved_second = random_config(2000, 8000, 1'b1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        ring_load(ring_image(saved_second, $urandom));
+        void'(step(STEP_RING_PUSH, RING_UPDATE));
+        void'(step(STEP_UNTIL_RING_DRIVEN, RING_UPDATE));
+        wait_delay(RING_PERIOD - lead[stage - 4]);
+        void'(step(STEP_RING_PIN, 0));
+        void'(step(STEP_RING_WAIT, RING_RESET_CYCLES));
+        wait_delay(0.4);
+        void'(step(STEP_RING_PIN, 1));
+        void'(step(STEP_RING_WAIT, 3 * REQUEST_CYCLES));
+        void'(step(STEP_OVERRIDE, EXPECT_EITHER));
+        void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+        void'(step(STEP_OVERRIDE, EXPECT_AUTO));
+        ring_load(ring_image(saved_second, $urandom));
+        resolve(saved_first, saved_second, "ring reset at an update edge");
+      end else if (stage == 9) begin
+        configure(saved_second);
+      end else if (stage == 10) begin
+        // frames follow the configuration
+        send_run(next_phase() + 10, 4, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        capture_check();
+      end else begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Resets in every cycle of an update handshake
+    function bit test_handshake(int stage);
+      int offsets [STREAMS];
+      int i;
+
+      if (stage == 0) begin
+        start_run(random_config(2000, 8000));
+        $display("handshake: core reset in each of %0d core cycles after the update edge", handshake_sweep);
+        return 1'b1;
+      end
+
+      // a core reset in each core cycle after an update edge, then after a capture edge, each followed by a capture
+      i = stage - 1;
+      if (i < 2 * handshake_sweep) begin
+        if (i == handshake_sweep)
+          $display("handshake: core reset in each of %0d core cycles after the capture edge", handshake_sweep);
+        void'(step(STEP_OVERRIDE, EXPECT_EITHER));
+        void'(step(STEP_RING_PUSH, i < handshake_sweep ? RING_UPDATE : RING_CAPTURE));
+        void'(step(STEP_UNTIL_SAMPLED));
+        void'(step(STEP_CORE_WAIT, i % handshake_sweep));
+        core_reset_pulse(CORE_RESET_CYCLES);
+        void'(step(STEP_RING_DRAIN));
+        void'(step(STEP_RING_WAIT, 2 * REQUEST_CYCLES));
+        void'(step(STEP_OVERRIDE, EXPECT_AUTO));
+        void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+        expect_outcome(EXPECT_DONE, "capture after the core reset was not expected to complete");
+        if (i % 16 == 15 || i == 2 * handshake_sweep - 1)
+          ring_load(ring_image(random_config(2000, 8000), $urandom));
+        else
+          void'(step(STEP_RING_PEEK, STATUS_ENABLE_BIT + 1));
+        return 1'b1;
+      end
+
+      // a ring reset in each ring cycle after the update edge, then a capture
+      i -= 2 * handshake_sweep;
+      if (i == 0) begin
+        $display("handshake: ring reset in each ring cycle after the update edge");
+        configure(random_config(2000, 8000));
+        return 1'b1;
+      end
+      i--;
+      if (i <= REQUEST_CYCLES + 1) begin
+        saved_first = active;
+        saved_second = random_config(2000, 8000);
+        ring_load(ring_image(saved_second, $urandom));
+        void'(step(STEP_OVERRIDE, EXPECT_EITHER));
+        void'(step(STEP_RING_PUSH, RING_UPDATE));
+        void'(step(STEP_UNTIL_SAMPLED));
+        void'(step(STEP_RING_WAIT, i));
+        ring_reset_pulse(RING_RESET_CYCLES);
+        void'(step(STEP_RING_WAIT, 3 * REQUEST_CYCLES));
+        void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+        void'(step(STEP_OVERRIDE, EXPECT_AUTO));
+        ring_load(ring_image(saved_second, $urandom));
+        resolve(saved_first, saved_second, $sformatf("ring reset %0d cycles into an update", i));
+        return 1'b1;
+      end
+
+      // frames follow the configuration that stands
+      if (i == REQUEST_CYCLES + 2) begin
+        on_time(offsets);
+        clean_streams = '1;
+        send_run(next_phase() + 10, 4, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        capture_check();
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A core reset at each word of a frame, then the next frame whole
+    function bit test_frame_reset(int stage);
+      int offsets [STREAMS];
+      int phase;
+      int word;
+      int target;
+
+      on_time(offsets);
+      clean_streams = '1;
+      if (stage == 0) begin
+        start_run(random_config(1000, 6000, 1'b1));
+        return 1'b1;
+      end
+
+      // learn the latency from one crossing
+      if (stage == 1) begin
+        send_run(next_phase() + 10, 1, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        return 1'b1;
+      end
+
+      word = (stage - 2) / 2;
+      if (word < FRAME_WORDS && stage % 2 == 0) begin
+        $display("frame reset: core reset at frame word %0d", word);
+        phase = next_phase() + 10;
+        send_run(phase, 6, offsets, -1);
+        target = phase + 2 * CROSSING_CYCLES + latency_reference - (FRAME_WORDS - 1) + word;
+        void'(step(STEP_UNTIL_CYCLE, target));
+        wait_delay(0.1);
+        void'(step(STEP_CORE_PIN, 0));
+        call(CALL_STOP_TRAFFIC);
+        void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES));
+        wait_delay(0.2);
+        void'(step(STEP_CORE_PIN, 1));
+        recommit();
+        return 1'b1;
+      end
+      if (word < FRAME_WORDS) begin
+        send_run(next_phase() + 10, 2, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        return 1'b1;
+      end
+      if (word == FRAME_WORDS && stage % 2 == 0) begin
+        capture_check();
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Each reset alone in traffic, both at their minimum from a random state, and an access right after each
+    function bit test_resets(int stage);
+      int offsets [STREAMS];
+      int phase;
+      int release_cycle;
+
+      on_time(offsets);
+      case (stage)
+        0: begin
+          saved_first = random_config(2000, 8000, 1'b1);
+          start_run(saved_first);
+          capture_check();
+        end
+        1: begin
+          // reach a random state with junk on every pin
+          $display("resets: random state");
+          call(CALL_CHECKING, 0);
+          call(CALL_JUNK, 2);
+          void'(step(STEP_OVERRIDE, EXPECT_EITHER));
+          for (int k = 0; k < 40; k++) begin
+            if ($urandom % 8 == 0)
+              void'(step(STEP_RING_PUSH, $urandom % 2 ? RING_CAPTURE : RING_UPDATE));
+            else
+              void'(step(STEP_RING_PUSH, $urandom % 2 ? RING_SHIFT_ONE : RING_SHIFT_ZERO));
+            void'(step(STEP_RING_WAIT, $urandom % 8 == 0 ? REQUEST_CYCLES + 2 : 1));
+          end
+
+          // both resets together at their minimum lengths, each with an access right after it
+          wait_delay(0.25);
+          void'(step(STEP_CORE_PIN, 0));
+          void'(step(STEP_RING_PIN, 0));
+          call(CALL_CHECKING, 1);
+          call(CALL_JUNK, 0);
+          call(CALL_STOP_TRAFFIC);
+          call(CALL_CLEAR_RING);
+          void'(step(STEP_OVERRIDE, EXPECT_AUTO));
+          void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES - 1));
+          call(CALL_FIRST_CYCLE_TRAFFIC);
+          void'(step(STEP_CORE_WAIT, 1));
+          wait_delay(0.2);
+          void'(step(STEP_CORE_PIN, 1));
+          void'(step(STEP_UNTIL_RING_LOW, RING_RESET_CYCLES - 1));
+          void'(step(STEP_RING_PUSH, RING_UPDATE));
+          void'(step(STEP_UNTIL_RING_LOW, RING_RESET_CYCLES));
+          wait_delay(0.5);
+          void'(step(STEP_RING_PIN, 1));
+          void'(step(STEP_RING_WAIT, REQUEST_CYCLES));
+          ring_load(ring_image(saved_first, $urandom));
+          recommit();
+        end
+        2: begin
+          send_run(next_phase() + 10, 3, offsets, -1);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        3: begin
+          // a core reset alone in traffic, released as a crossing starts
+          $display("resets: core reset alone in traffic");
+          phase = next_phase() + 10;
+          send_run(phase, 12, offsets, -1);
+          release_cycle = phase + 4 * CROSSING_CYCLES;
+          void'(step(STEP_UNTIL_CYCLE, release_cycle - CORE_RESET_CYCLES));
+          wait_delay(0.3);
+          void'(step(STEP_CORE_PIN, 0));
+          void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES));
+          wait_delay(0.3);
+          void'(step(STEP_CORE_PIN, 1));
+          call(CALL_RELEASE_AT, release_cycle);
+          recommit();
+        end
+        4: begin
+          send_run(next_phase() + 10, 3, offsets, -1);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+          capture_check();
+        end
+        5: begin
+          // a ring reset alone in traffic, with a capture in the first ring cycle after it
+          $display("resets: ring reset alone in traffic");
+          clean_streams = '1;
+          send_run(next_phase() + 10, 24, offsets, -1);
+          void'(step(STEP_CORE_WAIT, 3 * CROSSING_CYCLES));
+          wait_delay(0.7);
+          ring_reset_then(RING_CAPTURE);
+          ring_load(ring_image(saved_first, $urandom));
+          capture_check();
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        end
+        6: begin
+          // a ring reset alone while idle, with an update in the first ring cycle after it
+          $display("resets: ring reset alone while idle");
+          wait_delay(2.1);
+          ring_reset_then(RING_UPDATE);
+          capture_check();
+        end
+        7: begin
+          send_run(next_phase() + 10, 3, offsets, -1);
+          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    function bit run_stage(int stage);
+      case (test_name)
+        "workload": return test_workload(stage);
+        "ties": return test_ties(stage);
+        "saturation": return test_saturation(stage);
+        "alignment": return test_alignment(stage);
+        "late": return test_late(stage);
+        "freshness": return test_freshness(stage);
+        "ring": return test_ring(stage);
+        "handshake": return test_handshake(stage);
+        "frame_reset": return test_frame_reset(stage);
+        "resets": return test_resets(stage);
+        default: begin
+          $display("BENCH FAIL: unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+      return 1'b0;
+    endfunction
+
+  endclass
+
+  bench tb;
+  real core_period;
+  real core_high;
+  event core_tick;
+  event ring_tick;
+
+  // Clocks
+
+  initial begin
+    core_period = 0.891;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    #(core_period - core_high);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_period - core_high);
+    end
+  end
+
+  initial begin
+    #(RING_OFFSET);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (tb != null) begin
+      tb.core_rst_n = core_rst_n;
+      tb.sc_data = sc_data;
+      tb.sc_valid = sc_valid;
+      tb.sc_start = sc_start;
+      tb.tob_data = tob_data;
+      tb.tob_valid = tob_valid;
+      tb.tob_frame = tob_frame;
+      tb.core_edge();
+      sc_data <= tb.next_data;
+      sc_valid <= tb.next_valid;
+      sc_start <= tb.next_start;
+      -> core_tick;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (tb != null) begin
+      tb.ring_rst_n = ring_rst_n;
+      tb.ring_dout = ring_dout;
+      tb.ring_edge();
+      ring_shift <= tb.next_shift;
+      ring_din <= tb.next_din;
+      ring_update <= tb.next_update;
+      ring_capture <= tb.next_capture;
+      -> ring_tick;
+    end
+  end
+
+  // Perform one step; this is the only place that waits
+  task automatic execute(bench_step item);
+    int start;
+    start = tb.core_cycle;
+    case (item.kind)
+      STEP_CORE_WAIT: repeat (item.count) @(core_tick);
+      STEP_RING_WAIT: repeat (item.count) @(ring_tick);
+      STEP_DELAY: #(item.delay);
+      STEP_CORE_PIN: core_rst_n = item.count[0];
+      STEP_RING_PIN: ring_rst_n = item.count[0];
+      STEP_UNTIL_CYCLE: while (tb.core_cycle < item.count) @(core_tick);
+      STEP_UNTIL_QUIET: begin
+        while (!tb.quiet(item.count) && tb.core_cycle - start < 20000)
+          @(core_tick);
+        if (!tb.quiet(item.count))
+          tb.fail($sformatf("no quiet input after 20000 cycles, %0d frames still expected", tb.pending.size()));
+      end
+      STEP_UNTIL_RING_LOW: while (tb.ring_low_edges < item.count) @(ring_tick);
+      STEP_UNTIL_RING_DRIVEN: while (tb.ring_driven != item.count) @(ring_tick);
+      STEP_UNTIL_SAMPLED: while (tb.request_wait != REQUEST_CYCLES) @(ring_tick);
+      default: tb.untimed_step(item);
+    endcase
+
+    // let the ring finish what the step gave it
+    if (item.kind == STEP_RING_LOAD || item.kind == STEP_RING_LOAD_ACTIVE || item.kind == STEP_RING_PEEK
+        || item.kind == STEP_RING_REQUEST || item.kind == STEP_RING_DRAIN) begin
+      while (tb.ring_busy())
+        @(ring_tick);
+      tb.ring_collect = 1'b0;
+    end
+  endtask
+
+  initial begin
+    int limit_us;
+    int stage;
+
+    // read the run's options
+    tb = new();
+    tb.seed = 1;
+    void'($value$plusargs("seed=%d", tb.seed));
+    void'($urandom(tb.seed));
+    if (!$value$plusargs("test=%s", tb.test_name))
+      tb.test_name = "workload";
+    void'($value$plusargs("crossings=%d", tb.test_crossings));
+    void'($value$plusargs("sweep=%d", tb.handshake_sweep));
+    tb.core_period = 0.891;
+    void'($value$plusargs("period_ns=%f", tb.core_period));
+    limit_us = 400;
+    void'($value$plusargs("limit_us=%d", limit_us));
+
+    // stop a run that hangs
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL: watchdog, test %s still running after %0d us at core cycle %0d", tb.test_name, limit_us, tb.core_cycle);
+        $finish;
+      end
+    join_none
+    $display("test %s seed %0d core period %.3f ns", tb.test_name, tb.seed, tb.core_period);
+
+    // run the test stage by stage
+    stage = 0;
+    while (tb.run_stage(stage)) begin
+      while (tb.steps.size() > 0)
+        execute(tb.steps.pop_front());
+      stage++;
+    end
+    tb.finish_run();
+  end
+
+endmodule
