@@ -25,6 +25,7 @@ help:
 	@echo "tile-place       global placement, scan chains, repair, detailed placement"
 	@echo "tile-cts         clock tree, then setup and hold repair in both modes"
 	@echo "tile-route       global route with repair, then detailed route"
+	@echo "tile-eco         timing repair on the routed tile, with extracted parasitics"
 	@echo "tile-final       fill, final checks, database, DEF, netlist and SPEF"
 	@echo "tile-gds         GDS of the final tile, streamed with KLayout"
 	@echo "tile-views       LEF abstract and SS and FF Liberty models of the final tile"
@@ -77,7 +78,7 @@ $(TILE_BUILD)/%: export FLOW_CORNERS := slow fast
 $(TILE_BUILD)/%: export FLOW_SIGNAL_LAYERS := M2-M5
 $(TILE_BUILD)/%: export FLOW_CLOCK_LAYERS := M4-M5
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds tile-views
 .PHONY: tile-picture tile-routed-picture tile-early tile-signoff ci-flow clean-tile
 
 tile: tile-views tile-gds
@@ -86,6 +87,7 @@ tile-floorplan: $(TILE_BUILD)/pdn/$(TILE).odb
 tile-place: $(TILE_BUILD)/place/$(TILE).odb
 tile-cts: $(TILE_BUILD)/cts/$(TILE).odb
 tile-route: $(TILE_BUILD)/route/$(TILE).odb
+tile-eco: $(TILE_BUILD)/eco/$(TILE).odb
 tile-final: $(TILE_BUILD)/final/$(TILE).odb
 tile-gds: $(TILE_BUILD)/final/$(TILE).gds
 tile-views: $(TILE_BUILD)/views/$(TILE).lef
@@ -115,7 +117,10 @@ $(TILE_BUILD)/keys/cts.key: $(TILE_BUILD)/keys/place.key FORCE
 $(TILE_BUILD)/keys/route.key: $(TILE_BUILD)/keys/cts.key FORCE
 	$(call content_key,$< $(FLOW)/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
 
-$(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/route.key FORCE
+$(TILE_BUILD)/keys/eco.key: $(TILE_BUILD)/keys/route.key FORCE
+	$(call content_key,$< $(FLOW)/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
+
+$(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/eco.key FORCE
 	$(call content_key,$< $(FLOW)/tile/finish.tcl $(TILE_COMMON) $(TILE_SDC),)
 
 $(TILE_BUILD)/keys/gds.key: $(TILE_BUILD)/keys/final.key FORCE
@@ -166,9 +171,13 @@ $(TILE_BUILD)/cts/$(TILE).odb: $(TILE_BUILD)/cts/$(TILE)_tree.odb
 $(TILE_BUILD)/route/$(TILE).odb: $(TILE_BUILD)/keys/route.key | $(TILE_BUILD)/cts/$(TILE).odb
 	$(call openroad_stage,$(FLOW)/tile/route.tcl,$(TILE_BUILD)/cts/$(TILE).odb)
 
+# tile timing repair on the routed database
+$(TILE_BUILD)/eco/$(TILE).odb: $(TILE_BUILD)/keys/eco.key | $(TILE_BUILD)/route/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/eco.tcl,$(TILE_BUILD)/route/$(TILE).odb)
+
 # tile finish: fill, checks, database, DEF, netlist and SPEF
-$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/route/$(TILE).odb
-	$(call openroad_stage,$(FLOW)/tile/finish.tcl,$(TILE_BUILD)/route/$(TILE).odb)
+$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/eco/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/finish.tcl,$(TILE_BUILD)/eco/$(TILE).odb)
 
 # tile GDS
 # The platform's technology file gives the layer map. Cells stay instances of

@@ -9,9 +9,13 @@ changed crossing timer, configuration ring and resets found S1 to S5. Every
 fix is now part of *RUACANA-EGCF specification* and *RUACANA-EGCF interface*.
 
 The tests are runs of the top-level testbench: ``+test=workload`` and the
-directed runs ``ties``, ``alignment``, ``late_streams``, ``freshness``,
-``ring``, ``resets``, ``frame_reset``, ``saturation`` and ``review2``. These
-are the planned names. The table is updated with their results when they run.
+directed runs ``ties``, ``saturation``, ``alignment``, ``late``,
+``freshness``, ``ring``, ``handshake``, ``frame_reset`` and ``resets`` (the
+last with two seeds). Every run passes on the RTL, checked against the
+reference model frame by frame. The bench may not observe the SRAM pins, so
+the rule that no cycle reads and writes one address is checked through its
+effect: every accepted stream at most 3 cycles late must arrive with no stale
+flag and intact data.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +52,8 @@ are the planned names. The table is updated with their results when they run.
      - serious
      - Sweep start at 23, tolerance 3 cycles, and the write-to-read margin
        of every word derived (4 cycles for word 7).
-     - ``late_streams``: each stream 0 to 3 cycles late intact, 4 or more
-       zeroed and flagged, with a bench assertion that no cycle reads and
-       writes one address. ``workload`` measures the latency.
+     - ``late``: each stream 0 to 3 cycles late intact, 4 to 7 zeroed and
+       flagged, with an assertion on intact data for every accepted stream. ``workload`` measures the latency.
    * - R4
      - The 4-bit tag alone passed a silent stream's old words as fresh every
        16 crossings, and after a core reset or from a random start one time
@@ -77,8 +80,9 @@ are the planned names. The table is updated with their results when they run.
      - moderate
      - A request that is open across a core reset is refused and never
        committed.
-     - ``resets``: a core reset and a ring reset in each cycle of an update
-       handshake, each followed by a capture
+     - ``handshake``: a core reset in each of 120 core cycles after an update
+       or capture edge and a ring reset in each ring cycle, each followed by a
+       capture
    * - R7
      - The reset synchronizers need DFFASRHQNx1 flops for asynchronous
        assertion, and that cell has no scan twin.
@@ -121,15 +125,16 @@ are the planned names. The table is updated with their results when they run.
        repair. First estimate 107 x 53.5 um, die 357 x 255 um.
      - Utilization measured at placement and after route
    * - S1
-     - The streams paused for less than a crossing period and resumed at
-       another phase. The timer, which unlocked only after a whole period
-       without a valid beat, stayed locked and rejected every later start, so
-       no further crossing was launched.
+     - The input skipped one crossing. The timer launched an empty crossing
+       at the next phase, unlocked a period later, and could relock only
+       with no crossing in flight, so the two crossings after the gap were
+       lost without a flag. Every pause also sent an empty frame that set
+       all ten stale flags.
      - serious
-     - Phase points are kept through gaps, a phase point without an accepted
-       start launches nothing, and the timer unlocks as soon as no crossing
-       is in flight and then relocks.
-     - ``alignment``, ``review2``
+     - Phase points are kept through gaps, a crossing is launched only when
+       some stream starts within 3 cycles of its phase point, and the timer
+       unlocks only when no crossing is in flight.
+     - ``alignment``: a gap of one crossing, every later crossing framed
    * - S2
      - A ring reset cleared the ring bits and the request flop at slightly
        different times, so the core could copy a partly cleared ring while
@@ -138,16 +143,16 @@ are the planned names. The table is updated with their results when they run.
      - The reset synchronizer has two aligning flops, so the ring and the
        request clear on one ``ring_clk`` edge, and the core commits only
        after seeing the request for three more cycles after its copy.
-     - ``resets``: a ring reset in each cycle of an update, ``review2``
+     - ``ring`` and ``handshake``: a ring reset just before the edge that
+       raises an update, and in each ring cycle of an update
    * - S3
-     - The unlocked timer took its phase from the first start seen. One
-       stream starting 4 cycles early set the phase, the nine aligned
-       streams fell outside its window, and their words were zeroed in every
-       crossing.
+     - The unlocked timer took its phase from the first start seen. A halo
+       stream 10 cycles early set the phase, the nine aligned streams fell
+       outside its window, and their words were zeroed in every crossing.
      - serious
      - The timer locks only when 6 of the 10 streams start within four
        cycles, and a start before that group is rejected.
-     - ``alignment``, ``review2``
+     - ``alignment``: halo stream 10 cycles early, lock needs six streams
    * - S4
      - A ring request raised while the core was in reset waited for an
        acknowledge, and the ring ignored the shifts made meanwhile. After the
@@ -158,11 +163,39 @@ are the planned names. The table is updated with their results when they run.
        new request at once and closes an open one as refused, so shifting
        goes on. The core never serves a request that was open across its
        reset.
-     - ``ring``, ``resets``, ``review2``
+     - ``ring``: requests during a core reset, shifting checked after
    * - S5
      - With equal sums in the two neighbouring phi rows, the rule "the larger
        of r - 1 and r + 1" chose no row, so the core, the cluster ET and Reta
        were undefined.
      - moderate
      - The lower row r - 1 is taken when the sums are equal.
-     - ``ties``, ``review2``
+     - ``ties``: neighbour sums equal with different front and PS energy
+   * - A1
+     - One stream starting 3 cycles early joins the lock group and sets the
+       phase, so the nine aligned streams sit 3 cycles late for as long as
+       the timer stays locked, and a stream 1 cycle late is rejected.
+     - minor
+     - None. The phase follows the earliest start of the group, as the
+       second review asked. The case is listed as a limit in the
+       specification.
+     - Not tested
+   * - A2
+     - A rejected start writes its words with the next crossing's tag. If the
+       same stream then starts within tolerance but ``sc_valid`` gaps push a
+       word past its read, the old word from the rejected start passes as
+       fresh.
+     - minor
+     - None. Only valid gaps inside a crossing cause it, and the
+       specification lists it as a limit.
+     - Not tested
+   * - A3
+     - Five mutants survive the bench: a phase bit in the tolerance compare
+       that the early-side compare masks, the three-cycle commit
+       confirmation and the stale-request clear of the configuration ring,
+       which a ring reset never reaches at a 10 ns ring clock, the seed
+       index reset, and the clock gate's scan enable.
+     - minor
+     - Listed. The bench meets the mutant bars (28 of 30, 17 of 20); better
+       tests for these are open.
+     - ``signoff`` mutants

@@ -610,41 +610,40 @@ Floorplan
 =========
 
 The die is a rectangle 1.4 times as wide as it is high, and each tile is a
-2:1 rectangle. The sizes below follow from the tile's placed area.
+2:1 rectangle. The sizes below follow from the tile's placed area (run 004
+in ``runs/``), which includes the scan flops, taps and repair buffers. The
+clock tree and hold buffers still have to fit in the 0.5 points left under
+58%.
 
-.. list-table:: Tile outline (estimate)
+.. list-table:: Tile outline
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Area
-   * - Cells before scan, from the cell estimate
-     - 3,100 um\ :sup:`2`
-   * - SDFH swap, 0.073 um\ :sup:`2` a flop for 1,890 flops
-     - 138 um\ :sup:`2`
-   * - Taps and end caps, about 1,200 cells of 0.029 um\ :sup:`2`
-     - 35 um\ :sup:`2`
-   * - Allowance for pin hold buffers
-     - 47 um\ :sup:`2`
-   * - Placed area
-     - 3,320 um\ :sup:`2`
-   * - Outline at 58% utilization
-     - 5,724 um\ :sup:`2`
-   * - 2:1 outline
-     - 107 x 53.5 um (198 rows of 0.27 um)
+     - Value
+   * - Placed cells, 25,497 after the SDFH swap and repair
+     - 3,637.8 um\ :sup:`2`
+   * - Taps
+     - 24.4 um\ :sup:`2`
+   * - Core needed at 58% utilization
+     - 6,314 um\ :sup:`2`
+   * - Core, a multiple of two rows high
+     - 113.40 x 56.16 um (6,368.5 um\ :sup:`2`, 57.5%)
+   * - Outline with a 0.54 um margin
+     - 114.48 x 57.24 um
 
-The tile area is an estimate. It must be replaced by the first placed figure,
-and that figure must include the scan flops, taps, clock tree and repair
-buffers, which add 7 to 10 points of utilization to a synthesis estimate.
+The first estimate of 107 x 53.5 um assumed 1,890 flops, and the tile has
+3,553.
 
 Three columns of tiles with 12 um channels and 6 um edge margins give a die
-width of 2 x 6 + 3 x 107 + 2 x 12 = 357 um, and a height of 357 / 1.4 = 255
-um. The channels take the largest width the specification allows, because
-they carry part of the vertical crossing described below. The margins hold the
-top's pin access and the scan routing along the south edge. The keep-out for
-the PLL takes a quarter of the width and a third of the height at the
-northeast corner, 89.25 x 85 um. It holds no cells and no macros, and routing
-blockages cover M1 to M7 for every net. M8 and M9 cross it with power only.
+width of 2 x 6 + 3 x 114.48 + 2 x 12 = 379.44 um, and a height of
+379.44 / 1.4 = 271.03 um. The channels take the largest width the
+specification allows, because they carry part of the vertical crossing
+described below. The margins hold the top's pin access and the scan routing
+along the south edge. The keep-out for the PLL takes a quarter of the width
+and a third of the height at the northeast corner, 94.86 x 90.34 um. It holds
+no cells and no macros, and routing blockages cover M1 to M7 for every net.
+M8 and M9 cross it with power only.
 
 .. list-table:: Regions of the die (um)
    :header-rows: 1
@@ -654,39 +653,36 @@ blockages cover M1 to M7 for every net. M8 and M9 cross it with power only.
      - x
      - y
    * - Die
-     - 0 to 357
-     - 0 to 255
+     - 0 to 379.44
+     - 0 to 271.03
    * - South level (T0, T1, T2)
-     - 6 to 113, 125 to 232, 244 to 351
-     - 6 to 59.5
+     - 6 to 120.48, 132.48 to 246.96, 258.96 to 373.44
+     - 6 to 63.24
    * - Channel between the south and middle levels
-     - 6 to 351
-     - 59.5 to 71.5
-   * - Channels between tile columns
-     - 113 to 125, 232 to 244
-     - 6 to 125, and 195.5 to 249 for the first
+     - 6 to 373.44
+     - 63.24 to 75.24
    * - Middle level (T5, T4, T3)
-     - 6 to 113, 125 to 232, 244 to 351
-     - 71.5 to 125
+     - 6 to 120.48, 132.48 to 246.96, 258.96 to 373.44
+     - 75.24 to 132.48
    * - Spine
-     - 6 to 267.75
-     - 125 to 195.5
+     - 6 to 284.58
+     - 132.48 to 207.79
    * - Spine under the keep-out
-     - 267.75 to 351
-     - 125 to 170
+     - 284.58 to 373.44
+     - 132.48 to 180.69
    * - North level (T6, T7), mirrored
-     - 6 to 113, 125 to 232
-     - 195.5 to 249
+     - 6 to 120.48, 132.48 to 246.96
+     - 207.79 to 265.03
    * - Ring logic
-     - 232 to 267.75
-     - 195.5 to 255
+     - 246.96 to 284.58
+     - 207.79 to 265.03
    * - Keep-out
-     - 267.75 to 357
-     - 170 to 255
+     - 284.58 to 379.44
+     - 180.69 to 271.03
 
-The vertical stack is 6 + 53.5 + 12 + 53.5 + 70.5 + 53.5 + 6 = 255 um, so the
-spine is 70.5 um high and narrows to 45 um under the keep-out. The row buses
-follow that bend.
+The vertical stack is 6 + 57.24 + 12 + 57.24 + 75.31 + 57.24 + 6 = 271.03 um,
+so the spine is 75.31 um high and narrows to 48.21 um under the keep-out. The
+row buses follow that bend.
 
 The tiles lie on a snake, so the three tiles of every row bus are neighbours.
 T0, T1 and T2 stand on the south level from west to east, T3, T4 and T5 on the
@@ -702,10 +698,10 @@ every signal pin on one 28 um edge. In each pair the even SRAM is mirrored
 about the y axis (MY) so that its pins face east, the odd SRAM faces west,
 and the channel between them holds both SRAMs' write, read and launch
 registers and their written bits. The macros are centred in the spine's
-height (y = 146.25 to 174.25), which leaves about 21 um above and below for
-the buses toward the north and middle levels. The first estimate of the pair
-pitch is 30 um (a 13 um register channel) after a 20 um band of input
-registers at the west edge. The gearboxes sit between the input registers and
+height (y = 156.14 to 184.14), which leaves about 24 um above and below for
+the buses toward the north and middle levels. The pairs run from x = 18 to
+209.6 um, each pair's macros facing a 20 um channel for their registers,
+after a band of input registers at the west edge. The gearboxes sit between the input registers and
 their SRAMs. The read sequencer's address logic sits at the centre of the
 pairs, the configuration launch registers east of them, and the packer at
 the spine's east end under the keep-out. The ring logic sits between T7 and
@@ -719,7 +715,7 @@ shared configuration (29 + 36 x ``WORKING_POINTS`` bits), ``row_valid``,
 ``row_word`` and ``core_rst`` (6), three tiles' ``obj_*`` (102) and scan
 (12), which is 557 signals at three working points and 593 at four. The top's
 M7 strap pitch over the middle level must leave at least 600 free tracks.
-A 107 um tile offers 1,671 M7 tracks, and one 12 um channel offers 250 M5
+A 114.48 um tile offers about 1,790 M7 tracks, and one 12 um channel offers 250 M5
 and 187 M7 tracks.
 
 .. list-table:: Top pins by edge
@@ -732,19 +728,19 @@ and 187 M7 tracks.
      - Layers
    * - West
      - ``sc_data`` (360), ``sc_valid`` (10), ``sc_start`` (10), all at the
-       spine's west end (y = 125 to 195.5)
+       spine's west end (y = 132.48 to 207.79)
      - 380
      - M4, M6
    * - East
      - ``tob_data`` (64), ``tob_valid``, ``tob_frame``, at the spine's east
-       end (y = 125 to 170)
+       end (y = 132.48 to 180.69)
      - 66
      - M4, M6
    * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_shift``,
        ``ring_capture``, ``ring_update``, ``ring_dout`` above the ring logic,
        and ``core_clk``, ``core_rst_n`` next to the keep-out, all west of
-       x = 267.75
+       x = 284.58
      - 9
      - M5, M7
    * - South
@@ -756,7 +752,7 @@ and 187 M7 tracks.
      - 496
      -
 
-On the west edge 380 pins share 70.5 um, a pitch of 0.37 um on each of M4
+On the west edge 380 pins share 75.31 um, a pitch of 0.40 um on each of M4
 (0.048 um track pitch) and M6 (0.064 um).
 
 .. list-table:: Tile pins, all on the north edge
@@ -780,8 +776,8 @@ On the west edge 380 pins share 70.5 um, a pitch of 0.37 um on each of M4
      - 363
      - 399
 
-The tile's pins are on M5 (vertical, 0.048 um pitch), which offers 2,229
-tracks along the 107 um edge, so even four working points use fewer than one
+The tile's pins are on M5 (vertical, 0.048 um pitch), which offers 2,385
+tracks along the 114.48 um edge, so even four working points use fewer than one
 track in five.
 
 

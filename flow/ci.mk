@@ -7,10 +7,10 @@ CI_SIGNOFF := $(BUILD)/signoff
 ci: ci-function ci-flow ci-floorplan ci-top-early ci-four-state
 	@echo "ci: all steps passed"
 
-# check the lock, the design, the bench and the mutants
+# check the lock, the design, the bench, coverage and the mutants
 ci-function:
 	cd $(ROOT) && signoff lock
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci_function
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function
 	cd $(ROOT) && signoff run signoff/$(TILE).toml --only design --out $(CI_SIGNOFF)/ci_tile_design
 
 # hold the placed tile to the floorplan and scan targets
