@@ -190,12 +190,16 @@ flag and intact data.
        specification lists it as a limit.
      - Not tested
    * - A3
-     - Five mutants survive the bench: a phase bit in the tolerance compare
-       that the early-side compare masks, the three-cycle commit
-       confirmation and the stale-request clear of the configuration ring,
-       which a ring reset never reaches at a 10 ns ring clock, the seed
-       index reset, and the clock gate's scan enable.
+     - Three mutants survive the bench (29 of 30 and 18 of 20 caught). The
+       phase bit 1 of the crossing timer's tolerance compare stuck at 0 is
+       equivalent: a 5-bit phase with that bit cleared is at most 3 exactly
+       when the phase is. The configuration ring's stale-request clear and
+       its three-cycle commit confirmation make no difference at the pins
+       with the specified clocks: the ring side has already closed a request
+       as refused before the stray acknowledge, and a request stays high for
+       at least 22 core cycles, longer than the confirmation window.
      - minor
-     - Listed. The bench meets the mutant bars (28 of 30, 17 of 20); better
-       tests for these are open.
+     - No design change. The ``ring`` run drives requests around minimum
+       core resets at seven offsets, which reach the faulty path of the
+       second mutant without a visible effect.
      - ``signoff`` mutants

@@ -30,6 +30,8 @@ module egcf_tb;
   localparam int RING_CAPTURE = 4;
 
   localparam int SILENT = -99;
+  localparam int PRODUCT_BLOCKS = COEFFICIENT_BITS + WORKING_POINTS;
+  localparam int STALE_LEADS = 7;
 
   localparam int EXPECT_DONE = 0;
   localparam int EXPECT_REFUSED = 1;
@@ -133,6 +135,38 @@ module egcf_tb;
 
     function void clear();
       items.delete();
+    endfunction
+  endclass
+
+  // Ratio cases of one variable: numerator, denominator, the front cells' share of the cluster ET, and
+  // the level the case must give (twice the level when below the boundary, twice the level plus one when
+  // at least that level)
+  class ratio_cases;
+    int numerators [$];
+    int denominators [$];
+    int inners [$];
+    int codes [$];
+
+    function void add(int numerator, int denominator, int inner, int code);
+      numerators.push_back(numerator);
+      denominators.push_back(denominator);
+      inners.push_back(inner);
+      codes.push_back(code);
+    endfunction
+
+    function void remove(int index);
+      numerators.delete(index);
+      denominators.delete(index);
+      inners.delete(index);
+      codes.delete(index);
+    endfunction
+
+    function int code(int index);
+      return codes[index];
+    endfunction
+
+    function int count();
+      return numerators.size();
     endfunction
   endclass
 
@@ -1692,6 +1726,356 @@ module egcf_tb;
       return setting.coefficient[VARIABLES * COEFFICIENT_BITS * point + COEFFICIENT_BITS * variable +: COEFFICIENT_BITS];
     endfunction
 
+    // Coefficient of product block b at a working point: one bit from 1 up to 2048, then 4095, rising
+    // one step per working point so that the lower points pass whenever the point under test is near its boundary
+    function int product_coefficient(int block, int point);
+      int index;
+      index = block + point - (WORKING_POINTS - 1);
+      if (index < 0)
+        return 0;
+      if (index >= COEFFICIENT_BITS)
+        return 4095;
+      return 1 << index;
+    endfunction
+
+    function bit product_fresh(int block, int point);
+      return block + point - (WORKING_POINTS - 1) >= 0 && block + point - (WORKING_POINTS - 1) <= COEFFICIENT_BITS;
+    endfunction
+
+    function config_t product_config(int block);
+      config_t setting;
+      setting = '0;
+      setting.enable = 1'b1;
+      setting.seed_threshold = 1;
+      for (int v = 0; v < VARIABLES; v++)
+        for (int w = 0; w < WORKING_POINTS; w++)
+          set_coefficient(setting, w, v, product_coefficient(block, w));
+      return setting;
+    endfunction
+
+    // Front cells of one seed, d = -3 to +3, for a width sum and moment; the cells at d = -1 to +1 also
+    // count in the cluster ET, so the scan starts with the most weight at d = +-3 to keep them small
+    function bit solve_front(int sum, int moment, output int cells [7], output int inner);
+      int remainder;
+      int middle;
+      int near;
+      int centre;
+      inner = 0;
+      foreach (cells[i])
+        cells[i] = 0;
+      if (sum < 0 || moment < 0 || 9 * sum + 72 < moment || sum > moment + 4095)
+        return 1'b0;
+      for (int outer = (moment / 9 > 8190 ? 8190 : moment / 9); outer >= 0; outer--) begin
+        remainder = moment - 9 * outer;
+        middle = remainder / 4 > 8190 ? 8190 : remainder / 4;
+        if (outer + remainder - 3 * middle > sum)
+          continue;
+        if (outer + remainder - 3 * middle < sum - 4095) begin
+          middle = (outer + remainder - sum + 4095) / 3;
+          if (middle < 0)
+            middle = 0;
+        end
+        near = remainder - 4 * middle;
+        centre = sum - outer - middle - near;
+        if (near < 0 || near > 8190 || centre < 0 || centre > 4095)
+          continue;
+        inner = centre + near;
+        cells[0] = outer / 2;
+        cells[6] = outer - outer / 2;
+        cells[1] = middle / 2;
+        cells[5] = middle - middle / 2;
+        cells[2] = near / 2;
+        cells[4] = near - near / 2;
+        cells[3] = centre;
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Whether a numerator and denominator can be built for a variable
+    function bit product_feasible(int variable, longint numerator, longint denominator, output int inner);
+      int cells [7];
+      inner = 0;
+      case (variable)
+        VARIABLE_RETA: return numerator >= 1 && numerator <= 12284 && denominator >= numerator && denominator - numerator <= 32760;
+        VARIABLE_RHAD: return numerator >= 1 && numerator <= 36854 && denominator <= 36855;
+        default: return numerator <= 28665 && denominator <= 65535 && solve_front(int'(numerator), int'(denominator), cells, inner);
+      endcase
+    endfunction
+
+    // Cases of one variable in a block: for every fresh working point and every denominator bit j, numerators
+    // just below, on and just above the boundary. The denominator keeps bit j and adds only higher bits, and
+    // below the boundary the gap is at most 2^(i+j) for the lowest coefficient bit i where it can be, so
+    // dropping any one partial-product bit turns a fail into a pass.
+    function void product_cases(int block, int variable, ratio_cases list);
+      longint coefficient;
+      longint denominator;
+      longint product;
+      longint numerator;
+      longint gap;
+      int lowest;
+      int inner;
+      int best_numerator;
+      int best_denominator;
+      int best_inner;
+      longint best_gap;
+      for (int w = 0; w < WORKING_POINTS; w++) begin
+        if (!product_fresh(block, w))
+          continue;
+        coefficient = product_coefficient(block, w);
+        lowest = 0;
+        while (!coefficient[lowest])
+          lowest++;
+        for (int j = 0; j < SUM_BITS; j++)
+          for (int kind = 0; kind < 3; kind++) begin
+            best_numerator = -1;
+            best_gap = 1 << 30;
+            for (int m = 0; m < 400; m++) begin
+              denominator = (longint'(1) << j) + longint'(m) * (longint'(2) << j);
+              if (denominator > 65535)
+                break;
+              product = coefficient * denominator;
+              if (kind == 0) begin
+                numerator = (product - 1) / 256;
+                gap = product - 256 * numerator;
+              end else begin
+                numerator = (product + 255) / 256;
+                gap = 256 * numerator - product;
+                numerator += kind - 1;
+              end
+              if (!product_feasible(variable, numerator, denominator, inner))
+                continue;
+              if (gap < best_gap) begin
+                best_gap = gap;
+                best_numerator = int'(numerator);
+                best_denominator = int'(denominator);
+                best_inner = inner;
+              end
+              if (kind == 0 ? gap <= (longint'(1) << (lowest + j)) : gap == 0)
+                break;
+            end
+            if (best_numerator >= 0)
+              list.add(best_numerator, best_denominator, best_inner, kind == 0 ? 2 * w : 2 * w + 3);
+          end
+      end
+    endfunction
+
+    // Build one seed in its own row: Reta from the middle row and the extra cells of the rows beside it,
+    // width from the front cells of the row, and the cluster ET topped up from the presampler and the
+    // front cells of row r-1, which is the neighbour row because rows r-1 and r+1 sum to zero there
+    function void place_product_seed(int row, int eta, int core, int environment, int sum, int moment,
+                                     int energy, int hadron);
+      int cells [7];
+      int inner;
+      int seed;
+      int low;
+      int high;
+      int extra;
+      int topup;
+      int tower;
+      int k;
+      tower = eta / 4;
+      seed = core > 4095 ? 4095 : core;
+      high = core - seed > seed ? seed : core - seed;
+      low = core - seed - high;
+      set_middle(row, eta, seed);
+      set_middle(row, eta - 1, low);
+      set_middle(row, eta + 1, high);
+
+      // spread the rest of the environment over the rows beside the seed, clear of the core
+      extra = environment - core;
+      k = 0;
+      for (int dr = -1; dr <= 1; dr += 2)
+        for (int d = -3; d <= 3; d++)
+          if (d < -1 || d > 1) begin
+            set_middle(row + dr, eta + d, extra / 8 + (k < extra % 8));
+            k++;
+          end
+
+      if (!solve_front(sum, moment, cells, inner))
+        bench_fault($sformatf("no front cells for width %0d over %0d", sum, moment));
+      for (int d = -3; d <= 3; d++)
+        set_front(row, eta + d, cells[d + 3]);
+
+      // top up the cluster ET
+      topup = energy - core - inner;
+      if (topup < 0 || topup > 5 * 4095)
+        bench_fault($sformatf("cluster ET %0d cannot be built on core %0d", energy, core));
+      set_presampler(row, tower, topup > 4095 ? 4095 : topup);
+      topup -= topup > 4095 ? 4095 : topup;
+      set_presampler(row - 1, tower, topup > 4095 ? 4095 : topup);
+      topup -= topup > 4095 ? 4095 : topup;
+      for (int d = -1; d <= 1; d++) begin
+        set_front(row - 1, eta + d, topup > 4095 ? 4095 : topup);
+        topup -= topup > 4095 ? 4095 : topup;
+      end
+
+      k = 0;
+      for (int dr = -1; dr <= 1; dr++)
+        for (int t = tower - 1; t <= tower + 1; t++) begin
+          set_hadronic(row + dr, t, hadron / 9 + (k < hadron % 9));
+          k++;
+        end
+    endfunction
+
+    // Send the cases of one block, two seeds a row, in rows three apart so that no two seeds share a
+    // window, and every pair in every tile
+    function void product_set(int phase, int block);
+      ratio_cases lists [VARIABLES];
+      ratio_cases seeds;
+      ratio_cases reta_list;
+      ratio_cases rhad_list;
+      ratio_cases width_list;
+      int etas [2];
+      int picks [VARIABLES];
+      int codes [VARIABLES];
+      int energy;
+      int hadron;
+      int inner;
+      int core;
+      int environment;
+      int sum;
+      int moment;
+      int spare;
+      int crossings;
+      int placed [VARIABLES];
+      int missed;
+      int code;
+      int index;
+      bit kept;
+      object_t object;
+      int levels [VARIABLES];
+      int offsets [STREAMS];
+
+      seeds = new();
+      for (int v = 0; v < VARIABLES; v++) begin
+        lists[v] = new();
+        product_cases(block, v, lists[v]);
+        placed[v] = 0;
+      end
+      reta_list = lists[VARIABLE_RETA];
+      rhad_list = lists[VARIABLE_RHAD];
+      width_list = lists[VARIABLE_WIDTH];
+
+      // give every Rhad case a width case and a Reta case that fit its cluster ET, or values that fit
+      while (lists[VARIABLE_RHAD].count() > 0 || lists[VARIABLE_RETA].count() > 0 || lists[VARIABLE_WIDTH].count() > 0) begin
+        foreach (picks[v])
+          picks[v] = -1;
+        energy = -1;
+        hadron = 0;
+        if (lists[VARIABLE_RHAD].count() > 0) begin
+          picks[VARIABLE_RHAD] = 0;
+          energy = rhad_list.numerators[0];
+          hadron = rhad_list.denominators[0];
+        end
+
+        for (int i = 0; i < lists[VARIABLE_WIDTH].count(); i++)
+          if (energy < 0 || width_list.inners[i] <= energy - 1) begin
+            picks[VARIABLE_WIDTH] = i;
+            break;
+          end
+        inner = picks[VARIABLE_WIDTH] >= 0 ? width_list.inners[picks[VARIABLE_WIDTH]] : 0;
+
+        for (int i = 0; i < lists[VARIABLE_RETA].count(); i++)
+          if (energy < 0 || (reta_list.numerators[i] <= energy - inner
+                             && energy - inner - reta_list.numerators[i] <= 5 * 4095)) begin
+            picks[VARIABLE_RETA] = i;
+            break;
+          end
+
+        // fill in a variable that has no case left, within what the cluster ET allows
+        if (picks[VARIABLE_RETA] < 0 && energy - inner - 5 * 4095 > 12284) begin
+          picks[VARIABLE_WIDTH] = -1;
+          inner = 0;
+        end
+        if (picks[VARIABLE_RETA] >= 0) begin
+          core = reta_list.numerators[picks[VARIABLE_RETA]];
+          environment = reta_list.denominators[picks[VARIABLE_RETA]];
+        end else begin
+          core = energy - inner - 5 * 4095;
+          if (core > 12284)
+            core = 12284;
+          if (core < 1)
+            core = 1;
+          environment = core;
+        end
+        if (picks[VARIABLE_WIDTH] >= 0) begin
+          sum = width_list.numerators[picks[VARIABLE_WIDTH]];
+          moment = width_list.denominators[picks[VARIABLE_WIDTH]];
+        end else begin
+          spare = energy - core - 5 * 4095;
+          sum = spare < 0 ? 0 : spare > 4095 ? 4095 : spare;
+          moment = 0;
+          inner = sum;
+        end
+        if (energy >= 0 && (core + inner > energy || energy - core - inner > 5 * 4095))
+          bench_fault($sformatf("no seed for cluster ET %0d", energy));
+
+        for (int v = 0; v < VARIABLES; v++) begin
+          codes[v] = picks[v] >= 0 ? lists[v].code(picks[v]) : -1;
+          if (picks[v] >= 0)
+            lists[v].remove(picks[v]);
+        end
+        // keep each seed as three entries: the Reta and width sums, the cluster ET and hadronic sum with
+        // the Reta code, and the Rhad and width codes
+        seeds.add(core, environment, sum, moment);
+        seeds.add(energy < 0 ? core + inner : energy, hadron, 0, codes[VARIABLE_RETA]);
+        seeds.add(codes[VARIABLE_RHAD], codes[VARIABLE_WIDTH], 0, 0);
+      end
+
+      // place two seeds a crossing in every tile, three crossings for the eight tiles
+      etas = '{5, 21};
+      on_time(offsets);
+      crossings = 0;
+      missed = 0;
+      for (int first = 0; first < seeds.count(); first += 6) begin
+        for (int set = 0; set < 3; set++) begin
+          fill_range(0, 0);
+          for (int row = 1 + set; row <= TILES; row += 3)
+            for (int s = 0; s < 2 && first + 3 * s < seeds.count(); s++) begin
+              index = first + 3 * s;
+              place_product_seed(row, etas[s], seeds.numerators[index], seeds.denominators[index], seeds.inners[index],
+                                 seeds.codes[index], seeds.numerators[index + 1], seeds.denominators[index + 1]);
+            end
+
+          // confirm the sums, and that every case lands on its level
+          finder.setting = product_config(block);
+          finder.cells = scratch;
+          for (int row = 1 + set; row <= TILES; row += 3)
+            for (int s = 0; s < 2 && first + 3 * s < seeds.count(); s++) begin
+              index = first + 3 * s;
+              finder.evaluate(row - 1, etas[s], kept, object);
+              if (!kept || finder.numerator[VARIABLE_RETA] != seeds.numerators[index]
+                  || finder.denominator[VARIABLE_RETA] != seeds.denominators[index]
+                  || finder.numerator[VARIABLE_WIDTH] != seeds.inners[index]
+                  || finder.denominator[VARIABLE_WIDTH] != seeds.codes[index]
+                  || finder.numerator[VARIABLE_RHAD] != seeds.numerators[index + 1]
+                  || finder.denominator[VARIABLE_RHAD] != seeds.denominators[index + 1])
+                bench_fault($sformatf("product seed at row %0d eta %0d is not built as planned", row, etas[s]));
+              levels[VARIABLE_RETA] = object.reta;
+              levels[VARIABLE_RHAD] = object.rhad;
+              levels[VARIABLE_WIDTH] = object.width;
+              codes[VARIABLE_RETA] = seeds.codes[index + 1];
+              codes[VARIABLE_RHAD] = seeds.numerators[index + 2];
+              codes[VARIABLE_WIDTH] = seeds.denominators[index + 2];
+              for (int v = 0; v < VARIABLES; v++) begin
+                code = codes[v];
+                if (code < 0 || set > 0 || row > 1)
+                  continue;
+                placed[v]++;
+                if (code % 2 == 0 ? levels[v] != code / 2 : levels[v] < code / 2)
+                  missed++;
+              end
+            end
+          add_crossing(phase, offsets);
+          phase += CROSSING_CYCLES;
+          crossings++;
+        end
+      end
+      $display("saturation: product block %0d, %0d Reta, %0d Rhad and %0d width cases on %0d crossings, %0d off their level",
+               block, placed[VARIABLE_RETA], placed[VARIABLE_RHAD], placed[VARIABLE_WIDTH], crossings, missed);
+    endfunction
+
     function void saturation_set(int phase);
       int offsets [STREAMS];
       on_time(offsets);
@@ -1817,10 +2201,20 @@ module egcf_tb;
         end
         11: begin
           boundary_set(next_phase(), saved_first);
-          void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
-          capture_check();
+          $display("saturation: ratios on the partial products of single coefficient bits");
+          configure(product_config(0));
         end
-        default: return 1'b0;
+        default: begin
+          if (stage >= 12 + PRODUCT_BLOCKS)
+            return 1'b0;
+          product_set(next_phase(), stage - 12);
+          if (stage < 11 + PRODUCT_BLOCKS) begin
+            configure(product_config(stage - 11));
+          end else begin
+            void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+            capture_check();
+          end
+        end
       endcase
       return 1'b1;
     endfunction
@@ -1971,6 +2365,15 @@ module egcf_tb;
       for (int j = 0; j < 2; j++) begin
         for (int r = 0; r < STREAMS; r++)
           offsets[r] = (r + j) % 2 ? 4 + (r + j) % 4 : 0;
+        send_run(phase, 2, offsets, -1);
+        phase += 3 * CROSSING_CYCLES;
+      end
+
+      // a few streams 10 or 11 cycles late, far outside the window but short of the next one
+      $display("late: streams 10 and 11 cycles late");
+      for (int j = 0; j < 3; j++) begin
+        for (int r = 0; r < STREAMS; r++)
+          offsets[r] = r % 3 == j ? 10 + (r / 3) % 2 : 0;
         send_run(phase, 2, offsets, -1);
         phase += 3 * CROSSING_CYCLES;
       end
@@ -2132,6 +2535,32 @@ module egcf_tb;
       end else if (stage == 10) begin
         // frames follow the configuration
         send_run(next_phase() + 10, 4, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        capture_check();
+      end else if (stage < 11 + 2 * STALE_LEADS) begin
+        // A core reset 4 to 10 core cycles before the request edge is in force when the core first sees the
+        // request, and ends before the ring side has closed it, so the core leaves reset with the request
+        // still high. It must be refused, leave the ring as it was, and never be served later.
+        if (stage == 11)
+          $display("ring: core reset in force when a request opens");
+        void'(step(STEP_OVERRIDE, EXPECT_REFUSED));
+        void'(step(STEP_RING_PUSH, stage % 2 ? RING_CAPTURE : RING_UPDATE));
+        void'(step(STEP_UNTIL_RING_DRIVEN, stage % 2 ? RING_CAPTURE : RING_UPDATE));
+        wait_delay(RING_PERIOD - (4.5 + (stage - 11) / 2) * core_period);
+        void'(step(STEP_CORE_PIN, 0));
+        void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES));
+        wait_delay(0.2);
+        void'(step(STEP_CORE_PIN, 1));
+        void'(step(STEP_RING_DRAIN));
+        void'(step(STEP_OVERRIDE, EXPECT_AUTO));
+        void'(step(STEP_RING_WAIT, REQUEST_CYCLES));
+        void'(step(STEP_RING_PEEK, RING_BITS));
+        ring_load(ring_image(saved_second, $urandom));
+      end else if (stage == 11 + 2 * STALE_LEADS) begin
+        // a fresh update after those resets is committed, and frames follow it
+        configure(saved_second);
+        capture_check();
+        send_run(next_phase() + 10, 2, offsets, -1);
         void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
         capture_check();
       end else begin
