@@ -18,10 +18,20 @@ ci-floorplan: tile-place
 	cd $(ROOT) && LEVEL=$(TILE) DB=$(TILE_BUILD)/place/$(TILE).odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # synthesise the top against the placed tile's views and run the early checks
+# The views come from the placed tile with estimated parasitics and an ideal
+# clock, in a folder of their own, so the routed tile's views stay as they are.
+CI_TILE_VIEWS := $(BUILD)/ci/tile_views
+
 ci-top-early: tile-place
-	$(MAKE) --no-print-directory TILE_VIEW_SOURCE=$(TILE_BUILD)/place/$(TILE).odb tile-views
-	$(MAKE) --no-print-directory top-synth
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v --out $(CI_SIGNOFF)/ci_top_early
+	mkdir -p $(CI_TILE_VIEWS)
+	for corner in slow:ss fast:ff typical:tt; do \
+	  cd $(CI_TILE_VIEWS) && FLOW_CORNERS=$${corner%%:*} DESIGN_NAME=$(TILE) STAGE_SDC=$(TILE_SDC) FLOW_VT="$(TILE_VT)" FLOW_SIGNAL_LAYERS=M2-M5 FLOW_CLOCK_LAYERS=M4-M5 \
+	    STAGE_INPUT=$(TILE_BUILD)/place/$(TILE).odb STAGE_REPORTS=$(CI_TILE_VIEWS) \
+	    VIEW_LIBRARY=$(TILE)_$${corner##*:} VIEW_LIB=$(CI_TILE_VIEWS)/$(TILE)_$${corner##*:}.lib VIEW_LEF=$(CI_TILE_VIEWS)/$(TILE).lef \
+	    $(OPENROAD) $(FLOW)/tile/views.tcl > views_$${corner##*:}.log 2>&1 || { tail -20 views_$${corner##*:}.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) top-synth
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
 
 # run the four-state simulation of the RTL
 ci-four-state:

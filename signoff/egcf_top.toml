@@ -2,6 +2,10 @@
 include = "signoff/egcf_top.limits.toml"
 design = "design.json"
 
+[vars]
+# the tile's views; CI points this at views of the placed tile
+tile_views = "build/egcf_tile/views"
+
 [files]
 synth = "build/egcf_top/synth/egcf_top.v"
 odb = "build/egcf_top/final/egcf_top.odb"
@@ -18,9 +22,9 @@ sdc = ["constraints/egcf_top_shift.sdc"]
 # hardened tile, placed eight times
 [[macro]]
 name = "egcf_tile"
-lef = "build/egcf_tile/views/egcf_tile.lef"
+lef = "$tile_views/egcf_tile.lef"
 gds = "build/egcf_tile/final/egcf_tile.gds"
-lib = { slow = "build/egcf_tile/views/egcf_tile_ss.lib", typical = "build/egcf_tile/views/egcf_tile_tt.lib", fast = "build/egcf_tile/views/egcf_tile_ff.lib" }
+lib = { slow = "$tile_views/egcf_tile_ss.lib", typical = "$tile_views/egcf_tile_tt.lib", fast = "$tile_views/egcf_tile_ff.lib" }
 
 # the kit's register file, with a typical view only
 [[macro]]

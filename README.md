@@ -33,7 +33,7 @@ signed off. Nothing below is a SIGNOFF PASS.
 | tile utilization 58% | 57.5% placed | run 004, `scripts/utilization.tcl` |
 | top 1.4:1, tiles 2:1, keep-out a quarter by a third | 379.44 x 271.03 um, tile 114.48 x 57.24 um, keep-out clear on M1 to M7 | run 007, `scripts/check_floorplan.tcl` |
 | Vt mix: SLVT at most 28%, RVT at least 30% | tile 62% RVT, 0% SLVT; top 81% RVT, 0% SLVT (placed) | `scripts/vt_mix.tcl` |
-| bench, coverage, mutants | 11 runs pass; 100% lines and branches; mutants 28 of 30 and 17 of 20 | signoff `--only bench,coverage,mutants` |
+| bench, coverage, mutants | 11 runs pass; 100% lines and branches; mutants 29 of 30 and 18 of 20 | signoff `--only bench,coverage,mutants` |
 | static IR drop 2% per rail | not run | |
 | hold at FF, routing, DRC, LVS, power | not run | |
 
