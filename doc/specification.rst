@@ -442,9 +442,11 @@ Clocks
        synchronizers. Asynchronous to ``core_clk``.
 
 ``core_clk`` enters at the north edge next to the keep-out, where the PLL
-sits. Each tile's own tree has an insertion budget of about 120 ps at SS, and
-the top tree delivers every tile clock pin that much earlier than its own
-flops, so the tile's registers and the top's registers see the same edge. The
+sits. Each tile's own tree has a mean insertion of 252 ps at SS (136 ps at
+FF, run 010), and the top tree delivers every tile clock pin that much
+earlier than its own flops, so the tile's registers and the top's registers
+see the same edge. The first budget of 120 ps cannot be met: an RVT buffer
+stage costs 45 to 70 ps at SS and the tree needs four. The
 clock pins of the SRAMs are tapped about 60 ps ahead of their neighbouring
 registers, which eases the SRAM's 50 ps hold time at the cost of 60 ps of
 setup on the write side. The top's port registers are clocked within 30 ps of

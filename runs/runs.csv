@@ -9,3 +9,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 006,egcf_top,place,58.3,0.0,-6.3,,,3566.7,21721,uncommitted
 007,egcf_top,place,97.9,0.0,-6.8,0,,3540.9,21719,uncommitted
 008,egcf_tile,cts,-4.4,-32.3,-1.3,,,3771.6,26615,uncommitted
+009,egcf_tile,route,-8.1,-68.4,1.2,0,0,3784.5,26705,uncommitted
+010,egcf_tile,final,3.6,0.0,3.5,0,0,3793.0,26821,uncommitted
+010-signoff,egcf_tile,signoff,2.7,0.0,3.5,0,0,3793.0,26821,uncommitted

@@ -73,7 +73,9 @@ proc mean_place {loads} {
 }
 
 # drive the loads of a net in groups, one new buffer each at the group's centre
-# Returns the new buffers' inputs as loads of the net.
+# Each buffer's output net is named after it with _net, since a net and an
+# instance of one name are one name in the SPEF. Returns the new buffers'
+# inputs as loads of the net.
 proc build_level {net loads fanout master prefix {span 0}} {
   global block
   set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
@@ -82,7 +84,7 @@ proc build_level {net loads fanout master prefix {span 0}} {
   foreach group [split_loads $loads $groups $span] {
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach load $group {
       [lindex $load 0] disconnect
@@ -125,7 +127,7 @@ foreach name $gates {
 # root's, and the regional buffers are BUFx8: the port registers then lie
 # within a few ps of the mean arrival at both corners, which the narrow
 # window between setup and hold at the inputs needs.
-set free_net [odb::dbNet_create $block clock_free]
+set free_net [odb::dbNet_create $block clock_free_net]
 set free_loads {}
 foreach load [net_loads $clock_net] {
   if {![string match ICG* [[[[lindex $load 0] getInst] getMaster] getName]]} {
@@ -157,7 +159,7 @@ proc region_arrival {region} {
   set times {}
   foreach leaf [net_loads $region_net] {
     set leaf_name [[[lindex $leaf 0] getInst] getName]
-    set flop [lindex [get_pins -of_objects [get_nets $leaf_name] -filter "direction==input"] 0]
+    set flop [lindex [get_pins -of_objects [get_nets ${leaf_name}_net] -filter "direction==input"] 0]
     set vertex [lindex [$flop vertices] 0]
     set paths [$vertex path_iterator rise max]
     set latest 0

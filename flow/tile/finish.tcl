@@ -57,7 +57,11 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_$tag] [file rootn
 puts "finish: wrote the DEF and the netlist"
 
 # parasitics
+# The vias get the platform's resistances, which the technology LEF lacks.
 # The kit has one set of extraction rules, so both corners read the same file.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
