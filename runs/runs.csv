@@ -1,14 +1,14 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-001,egcf_tile,synth,,,,,,3425.5,25887,uncommitted
-001-wp2,egcf_tile,synth,,,,,,2985.4,22509,uncommitted
-001-wp4,egcf_tile,synth,,,,,,3866.8,29277,uncommitted
-002,egcf_tile,place,-80.6,-738.3,0.6,,,3164.6,23189,uncommitted
-003,egcf_tile,place,-5.2,-636.3,-0.2,,,3645.9,25542,uncommitted
-004,egcf_tile,place,0.4,0.0,0.3,,,3637.8,25497,uncommitted
-005,egcf_top,place,-24.9,-49.5,-7.1,0,,3502.9,21395,uncommitted
-006,egcf_top,place,58.3,0.0,-6.3,,,3566.7,21721,uncommitted
-007,egcf_top,place,97.9,0.0,-6.8,0,,3540.9,21719,uncommitted
-008,egcf_tile,cts,-4.4,-32.3,-1.3,,,3771.6,26615,uncommitted
-009,egcf_tile,route,-8.1,-68.4,1.2,0,0,3784.5,26705,uncommitted
-010,egcf_tile,final,3.6,0.0,3.5,0,0,3793.0,26821,uncommitted
-010-signoff,egcf_tile,signoff,2.7,0.0,3.5,0,0,3793.0,26821,uncommitted
+001,egcf_tile,synth,,,,,,3425.5,25887,5612aea
+001-wp2,egcf_tile,synth,,,,,,2985.4,22509,"study, package copy"
+001-wp4,egcf_tile,synth,,,,,,3866.8,29277,"study, package copy"
+002,egcf_tile,place,-80.6,-738.3,0.6,,,3164.6,23189,"trial, superseded"
+003,egcf_tile,place,-5.2,-636.3,-0.2,,,3645.9,25542,"trial, superseded"
+004,egcf_tile,place,0.4,0.0,0.3,,,3637.8,25497,5612aea
+005,egcf_top,place,-24.9,-49.5,-7.1,0,,3502.9,21395,"trial, superseded"
+006,egcf_top,place,58.3,0.0,-6.3,,,3566.7,21721,"trial, superseded"
+007,egcf_top,place,97.9,0.0,-6.8,0,,3540.9,21719,5612aea
+008,egcf_tile,cts,-4.4,-32.3,-1.3,,,3771.6,26615,"trial, superseded"
+009,egcf_tile,route,-8.1,-68.4,1.2,0,0,3784.5,26705,"trial, superseded"
+010,egcf_tile,final,3.6,0.0,3.5,0,0,3793.0,26821,8e42e90
+010-signoff,egcf_tile,signoff,2.7,0.0,3.5,0,0,3793.0,26821,8e42e90
