@@ -28,7 +28,7 @@ help:
 	@echo "tile-eco         timing repair on the routed tile, with extracted parasitics"
 	@echo "tile-final       fill, final checks, database, DEF, netlist and SPEF"
 	@echo "tile-gds         GDS of the final tile, streamed with KLayout"
-	@echo "tile-views       LEF abstract and SS and FF Liberty models of the final tile"
+	@echo "tile-views       LEF abstract and SS, FF and TT Liberty models of the final tile"
 	@echo "tile-picture     picture of the placed tile, cells coloured by unit"
 	@echo "tile-routed-picture  picture of the routed tile"
 	@echo "tile-early       signoff's early checks on the placed tile"
@@ -197,7 +197,8 @@ $(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/keys/gds.key | $(TILE_BUILD)/fina
 # propagated clock, so the models carry the tree's latency.
 TILE_VIEW_SOURCE := $(TILE_BUILD)/final/$(TILE).odb
 TILE_VIEW_SPEF := $(TILE_BUILD)/final/$(TILE).spef
-TILE_VIEWS := $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib $(TILE_BUILD)/views/$(TILE)_ff.lib
+TILE_VIEWS := $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib $(TILE_BUILD)/views/$(TILE)_ff.lib \
+  $(TILE_BUILD)/views/$(TILE)_tt.lib
 
 $(TILE_VIEWS) &: $(TILE_BUILD)/keys/views.key | $(TILE_VIEW_SOURCE)
 	mkdir -p $(TILE_BUILD)/views
@@ -209,6 +210,10 @@ $(TILE_VIEWS) &: $(TILE_BUILD)/keys/views.key | $(TILE_VIEW_SOURCE)
 	  STAGE_SPEF=$(TILE_VIEW_SPEF) STAGE_CLOCK_TREE=built \
 	  VIEW_LIBRARY=$(TILE)_ff VIEW_LIB=$(TILE_BUILD)/views/$(TILE)_ff.lib \
 	  $(OPENROAD) $(FLOW)/tile/views.tcl 2>&1 | tee views_ff.log
+	cd $(TILE_BUILD)/views && FLOW_CORNERS=typical STAGE_INPUT=$(TILE_VIEW_SOURCE) STAGE_REPORTS=$(TILE_BUILD)/views \
+	  STAGE_SPEF=$(TILE_VIEW_SPEF) STAGE_CLOCK_TREE=built \
+	  VIEW_LIBRARY=$(TILE)_tt VIEW_LIB=$(TILE_BUILD)/views/$(TILE)_tt.lib \
+	  $(OPENROAD) $(FLOW)/tile/views.tcl 2>&1 | tee views_tt.log
 
 # picture of the placed tile
 $(TILE_BUILD)/place/$(TILE).png: $(TILE_BUILD)/place/$(TILE).odb
