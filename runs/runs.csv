@@ -12,3 +12,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 009,egcf_tile,route,-8.1,-68.4,1.2,0,0,3784.5,26705,"trial, superseded"
 010,egcf_tile,final,3.6,0.0,3.5,0,0,3793.0,26821,8e42e90
 010-signoff,egcf_tile,signoff,2.7,0.0,3.5,0,0,3793.0,26821,8e42e90
+011,egcf_top,place,92.9,0.0,-11.1,,,3511.6,21718,4ee1183

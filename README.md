@@ -27,7 +27,7 @@ GDS and sign-off run are not done, so the design is not signed off.
 
 | target (the specification's) | measured | where |
 |---|---|---|
-| core clock 891 ps, setup at SS with OCV | tile routed +2.7 ps (signoff); top placed +97.9 ps (ideal clocks) | runs 010, 007 |
+| core clock 891 ps, setup at SS with OCV | tile routed +2.7 ps (signoff); top placed +92.9 ps (ideal clocks, routed tile's views) | runs 010, 011 |
 | hold at FF and SS, both modes | tile routed +3.5 ps at FF (signoff); top not run | run 010 |
 | latency at most 100 cycles, the same for every crossing | 76 cycles, spread 0 | bench `workload`, signoff bench |
 | one frame per crossing (interval 28) | 28 | bench `workload` |
