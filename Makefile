@@ -75,7 +75,11 @@ TILE_RTL ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" "
 TILE_SDC := $(ROOT)/constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC := $(ROOT)/constraints/$(TILE)_shift.sdc
 TILE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TILE_SDC))
+# Every stage of both levels sources the first list. The clock tree, shift
+# hold and ECO stages of both levels share the other two.
 TILE_COMMON := $(addprefix $(FLOW)/common/,platform.tcl rc.tcl checks.tcl stage.tcl)
+CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl)
+ECO_COMMON := $(addprefix $(FLOW)/common/,eco.tcl routing.tcl)
 TILE_VT := RVT LVT
 # DFFHQx4 has no scan twin. The platform overwrites this list unless it is
 # given on make's command line.
@@ -124,16 +128,16 @@ $(TILE_BUILD)/keys/place.key: $(TILE_BUILD)/keys/pdn.key FORCE
 	$(call content_key,$< $(FLOW)/tile/place.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
 
 $(TILE_BUILD)/keys/cts.key: $(TILE_BUILD)/keys/place.key FORCE
-	$(call content_key,$< $(FLOW)/tile/cts.tcl $(FLOW)/tile/shift_hold.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),)
+	$(call content_key,$< $(FLOW)/tile/cts.tcl $(FLOW)/tile/shift_hold.tcl $(TILE_COMMON) $(CTS_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),)
 
 $(TILE_BUILD)/keys/route.key: $(TILE_BUILD)/keys/cts.key FORCE
-	$(call content_key,$< $(FLOW)/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
+	$(call content_key,$< $(FLOW)/tile/route.tcl $(TILE_COMMON) $(FLOW)/common/routing.tcl $(TILE_SDC),$(THREADS))
 
 $(TILE_BUILD)/keys/eco.key: $(TILE_BUILD)/keys/route.key FORCE
-	$(call content_key,$< $(FLOW)/tile/eco.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
+	$(call content_key,$< $(FLOW)/tile/eco.tcl $(TILE_COMMON) $(ECO_COMMON) $(TILE_SDC),$(THREADS))
 
 $(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/eco.key FORCE
-	$(call content_key,$< $(FLOW)/tile/finish.tcl $(TILE_COMMON) $(TILE_SDC),)
+	$(call content_key,$< $(FLOW)/tile/finish.tcl $(TILE_COMMON) $(FLOW)/common/finish.tcl $(TILE_SDC),)
 
 $(TILE_BUILD)/keys/gds.key: $(TILE_BUILD)/keys/final.key FORCE
 	$(call content_key,$< $(FLOW)/common/stream_gds.py,$(TILE_GDS_SETTINGS))

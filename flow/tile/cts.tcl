@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source [file join $::env(FLOW_DIR) common stage.tcl]
+source [file join $common_dir tree.tcl]
 open_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,84 +21,8 @@ set region_fanout 8
 set branch_fanout 1
 puts "cts: [$leaf_master getName] leaves of up to $leaf_fanout flops within 40 um, [$drive_master getName] above"
 
-# centre of an instance in database units
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# input pins of a net with their places
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads [list $iterm {*}[centre [$iterm getInst]]]
-    }
-  }
-  return $loads
-}
-
-# split loads into groups of equal size by halving across the longer side
-# A group wider and higher than span together is halved once more.
-proc split_loads {loads groups {span 0}} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$groups <= 1} {
-    if {$span == 0 || [llength $loads] < 2 || $width + $height <= $span} {
-      return [list $loads]
-    }
-    set groups 2
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set first [expr {$groups / 2}]
-  set cut [expr {int(round(double([llength $loads]) * $first / $groups))}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first $span] \
-    [split_loads [lrange $sorted $cut end] [expr {$groups - $first}] $span]]
-}
-
-# place an instance with its centre at a point
-proc place_at {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
-
-# mean place of some loads
-proc mean_place {loads} {
-  set count [llength $loads]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $count}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / $count}]
-  return [list $x $y]
-}
-
-# drive the loads of a net in groups, one new buffer each at the group's centre
-# Each buffer's output net is named after it with _net, since a net and an
-# instance of one name are one name in the SPEF. Returns the new buffers'
-# inputs as loads of the net.
-proc build_level {net loads fanout master prefix {span 0}} {
-  global block
-  set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
-  set inputs {}
-  set index 0
-  foreach group [split_loads $loads $groups $span] {
-    set name ${prefix}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach load $group {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    place_at $buffer {*}[mean_place $group]
-    lappend inputs [list [$buffer findITerm A] {*}[centre $buffer]]
-    incr index
-  }
-  return $inputs
-}
+# put the loads on each new net ahead of its buffer's output
+set tree_loads_first 1
 
 set clock_net [[$block findBTerm core_clk] getNet]
 set regions {}
@@ -331,14 +256,7 @@ proc region_arrival {region} {
   foreach leaf [net_loads $region_net] {
     set leaf_name [[[lindex $leaf 0] getInst] getName]
     set flop [lindex [get_pins -of_objects [get_nets ${leaf_name}_net] -filter "direction==input"] 0]
-    set vertex [lindex [$flop vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    set latest 0
-    while {[$paths has_next]} {
-      set latest [expr {max($latest, [[$paths next] arrival])}]
-    }
-    $paths finish
-    lappend times $latest
+    lappend times [pin_arrival $flop]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -365,31 +283,10 @@ foreach region $regions arrival $arrivals {
 close $channel
 
 # constraints with the tree's clock arrival
-# The port budgets follow the mean arrival of the built tree.
-set ::clock_tree_built 1
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage cts_tree
+time_built_tree
 
-# setup at the slow corner, then hold at the fast one
-# Hold keeps 5 ps over the flat timing of the whole chip.
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
-
-# legal placement
-detailed_placement
-optimize_mirroring
-check_legal
-global_connect
-check_supplies
-estimate_parasitics -placement
-
-# worst paths
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > [file join $::env(STAGE_REPORTS) worst_setup.rpt]
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  > [file join $::env(STAGE_REPORTS) worst_hold.rpt]
+# setup and hold repair
+repair_after_tree
 
 report_stage cts
 save_stage

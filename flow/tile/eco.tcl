@@ -1,9 +1,9 @@
 # Tile timing repair on the routed database
 
 source [file join $::env(FLOW_DIR) common stage.tcl]
+source [file join $common_dir eco.tcl]
 set ::clock_tree_built 1
 open_stage
-set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 
 # extracted parasitics at both corners
@@ -19,15 +19,7 @@ write_spef $spef
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef
 }
-report_stage eco_before
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > [file join $reports worst_setup_before.rpt]
-
-# instances before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [note_before_repair $reports]
 
 # repair
 # Setup keeps every buffer, since the hold buffers on the inputs are what
@@ -38,60 +30,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 8 -repair_tns 100 -verbose
-
-# legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_legal
+legalize_new_cells $before
 
 # count the changed instances
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
-      || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr changed
-  }
-}
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr changed
-  }
-}
-puts "eco: $changed instances added, removed, resized or moved"
+lassign [count_changes $before] changed swapped
+puts "eco: [expr {$changed + $swapped}] instances added, removed, resized or moved"
 
 # route every signal net again
 # The detailed router stopped on breaks (checkConnectivity) when only the
 # changed nets lost their wires, so every signal wire goes, and it routes
 # the whole tile on the guides, which takes about eight minutes.
 global_route -end_incremental -congestion_report_file [file join $reports congestion_eco.rpt]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-
-# detailed route
-detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
-set violations 0
-if {[file exists [file join $reports eco_drc.rpt]]} {
-  set channel [open [file join $reports eco_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-puts "eco: $violations violations after detailed route"
+route_again $reports
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

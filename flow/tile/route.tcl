@@ -1,21 +1,14 @@
 # Tile routing
 
 source [file join $::env(FLOW_DIR) common stage.tcl]
+source [file join $common_dir routing.tcl]
 set ::clock_tree_built 1
 open_stage
 set reports $::env(STAGE_REPORTS)
 
 # global route
-# Signals use M2 to M5 and reach the cells' M1 pins through V1. A quarter of
-# each layer is held back for the detailed router.
-set_global_routing_layer_adjustment $::env(FLOW_SIGNAL_LAYERS) 0.25
-pin_access
-if {[catch {global_route -congestion_report_file [file join $reports congestion.rpt] -verbose} message]} {
-  write_db [file join $reports global_route_failed.odb]
-  error "route: global route left overflow ($message), see congestion.rpt"
-}
-estimate_parasitics -global_routing
-report_stage global_route
+# Signals use M2 to M5 and reach the cells' M1 pins through V1.
+route_global $reports
 
 # repair with global-route parasitics
 # Setup repair keeps every buffer: removing one undoes the hold repair of
@@ -26,44 +19,14 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
-global_connect
-check_legal
-check_supplies
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > [file join $reports worst_setup_global.rpt]
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  > [file join $reports worst_hold_global.rpt]
-report_stage global_route_repaired
-write_db [file join $reports global_route.odb]
+report_global_route $reports
 
 # stop before detailed routing unless timing is nearly met
 # A miss of a few ps is left to the final repair on extracted parasitics.
-set setup_floor -10.0
-set hold_floor -2.0
-set setup [sta::worst_slack -max -scene slow]
-set hold [tcl::mathfunc::min [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-if {$setup < $setup_floor || $hold < $hold_floor} {
-  error [format "route: at global route setup WNS %.1f ps and hold WNS %.1f ps, beyond %.1f and %.1f" \
-    $setup $hold $setup_floor $hold_floor]
-}
+check_global_slack -10.0 -2.0
 
-# detailed route, on the layers that set_routing_layers gave
-detailed_route -output_drc [file join $reports route_drc.rpt] -output_maze [file join $reports maze.log] \
-  -verbose 1
-
-# router violations and antennas
-set violations 0
-if {[file exists [file join $reports route_drc.rpt]]} {
-  set channel [open [file join $reports route_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-puts "route: $violations violations after detailed route"
-check_antennas -report_file [file join $reports antennas.rpt]
-if {![design_is_routed]} {
-  error "route: some nets are not routed"
-}
+# detailed route
+route_detailed $reports
 
 report_stage route
 save_stage

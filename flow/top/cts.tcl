@@ -1,6 +1,7 @@
 # Top clock tree
 
 source [file join $::env(FLOW_DIR) top top_stage.tcl]
+source [file join $common_dir tree.tcl]
 source [file join $top_flow_dir clock_tree.tcl]
 open_top_stage
 set block [ord::get_db_block]
@@ -351,31 +352,11 @@ close $channel
 puts "cts: $delay_count delay buffers, $repeater_count repeaters"
 
 # constraints with the tree's clock arrival
-set ::clock_tree_built 1
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage cts_tree
+time_built_tree
 write_db [file join $::env(STAGE_REPORTS) tree.odb]
 
-# setup at the slow corner, then hold at the fast one
-# Hold keeps 5 ps over the flat timing of the whole chip.
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
-
-# legal placement
-detailed_placement
-optimize_mirroring
-check_legal
-global_connect
-check_supplies
-estimate_parasitics -placement
-
-# worst paths
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > [file join $::env(STAGE_REPORTS) worst_setup.rpt]
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  > [file join $::env(STAGE_REPORTS) worst_hold.rpt]
+# setup and hold repair
+repair_after_tree
 
 report_stage cts
 save_stage

@@ -6,7 +6,7 @@ TOP_BUILD := $(BUILD)/$(TOP)
 TOP_RTL ?= $(filter-out %/$(TILE).sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TOP_SDC := $(ROOT)/constraints/$(TOP)_func.sdc
 TOP_PERIOD = $(shell sed -n 's/^create_clock -name core_clk .*-period \([0-9.]*\).*/\1/p' $(TOP_SDC))
-TOP_SCRIPTS := $(wildcard $(FLOW)/common/*.tcl) $(FLOW)/top/top_stage.tcl
+TOP_SCRIPTS := $(TILE_COMMON) $(FLOW)/top/top_stage.tcl
 TOP_VT := RVT LVT
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -116,19 +116,19 @@ top-routed-picture: $(TOP_BUILD)/final/$(TOP).png
 
 # top keys, continued
 $(TOP_BUILD)/keys/cts.key: $(TOP_BUILD)/keys/place.key FORCE
-	$(call content_key,$< $(FLOW)/top/cts.tcl $(FLOW)/top/clock_tree.tcl $(FLOW)/top/shift_hold.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC),)
+	$(call content_key,$< $(FLOW)/top/cts.tcl $(FLOW)/top/clock_tree.tcl $(FLOW)/top/shift_hold.tcl $(TOP_SCRIPTS) $(CTS_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC),)
 
 $(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/cts.key FORCE
-	$(call content_key,$< $(FLOW)/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC),$(TOP_ROUTE_THREADS))
+	$(call content_key,$< $(FLOW)/top/route.tcl $(TOP_SCRIPTS) $(FLOW)/common/routing.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/keys/eco.key: $(TOP_BUILD)/keys/route.key FORCE
-	$(call content_key,$< $(FLOW)/top/eco.tcl $(FLOW)/top/extract.tcl $(TOP_SCRIPTS) $(TOP_SDC),$(TOP_ROUTE_THREADS))
+	$(call content_key,$< $(FLOW)/top/eco.tcl $(FLOW)/top/extract.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/keys/final.key: $(TOP_BUILD)/keys/eco.key FORCE
-	$(call content_key,$< $(FLOW)/top/finish.tcl $(TOP_SCRIPTS) $(TOP_SDC),)
+	$(call content_key,$< $(FLOW)/top/finish.tcl $(TOP_SCRIPTS) $(FLOW)/common/finish.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/keys/gds.key: $(TOP_BUILD)/keys/final.key FORCE
-	$(call content_key,$< $(FLOW)/top/stream_gds.py $(FLOW)/top/wire_shapes.py $(TILE_BUILD)/final/$(TILE).gds,$(TILE_GDS_SETTINGS))
+	$(call content_key,$< $(FLOW)/common/stream_gds.py $(FLOW)/top/wire_shapes.py $(TILE_BUILD)/final/$(TILE).gds,$(TILE_GDS_SETTINGS))
 
 # top clock tree
 # The tree and the functional repair come first, then hold repair with the shift constraints.
@@ -158,10 +158,10 @@ $(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/keys/final.key | $(TOP_BUILD)/eco/$(
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/keys/gds.key | $(TOP_BUILD)/final/$(TOP).odb
 	cd $(@D) && STAGE_INPUT=$(TOP_BUILD)/final/$(TOP).odb SHAPES=$(@D)/$(TOP)_wires.txt \
 	  openroad -python -no_init -no_splash -exit $(FLOW)/top/wire_shapes.py 2>&1 | tee $(@D)/wire_shapes.log
-	klayout -zz -r $(FLOW)/top/stream_gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/final/$(TOP).def \
+	klayout -zz -r $(FLOW)/common/stream_gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/final/$(TOP).def \
 	  -rd tech=$(word 1,$(TILE_GDS_SETTINGS)) \
 	  -rd lefs="$(wordlist 2,4,$(TILE_GDS_SETTINGS)) $(TOP_TILE_VIEWS)/$(TILE).lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
-	  -rd cells="$(wordlist 5,6,$(TILE_GDS_SETTINGS)) $(TILE_BUILD)/final/$(TILE).gds" \
+	  -rd cells="$(wordlist 5,6,$(TILE_GDS_SETTINGS))" -rd blocks=$(TILE_BUILD)/final/$(TILE).gds \
 	  -rd black_boxes=fakeregfile_64x64 -rd shapes=$(@D)/$(TOP)_wires.txt -rd out=$@ 2>&1 | tee $(@D)/stream_gds.log
 
 # picture of the routed top
