@@ -2,16 +2,42 @@
 
 source [file join $common_dir routing.tcl]
 
+# each instance's master and place
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
 # report timing before the repair and return each instance's master and place
 proc note_before_repair {reports} {
   report_stage eco_before
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout} > [file join $reports worst_setup_before.rpt]
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  return [instance_places]
+}
+
+# extract the routed design in a session of its own and read the SPEF at every corner
+# The database goes to that session through a file, since extraction in
+# this one would drop the router's patches.
+proc extract_routed {reports name} {
+  set database [file join $reports $name.odb]
+  set spef [file join $reports $name.spef]
+  write_db $database
+  exec env STAGE_INPUT=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+    -threads [ord::thread_count] [file join $::common_dir extract.tcl] >@ stdout 2>@ stderr
+  file delete $database
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $spef
   }
-  return $before
+  time_on_wires
+}
+
+# worst hold slack over the corners
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::env(FLOW_CORNERS) {sta::worst_slack -min -scene $corner}]]
 }
 
 # legalize the new and resized cells only

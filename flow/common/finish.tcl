@@ -69,6 +69,7 @@ proc finish_stage {} {
   foreach corner $::env(FLOW_CORNERS) {
     read_spef -corner $corner $spef
   }
+  time_on_wires
   puts "finish: wrote $spef"
 
   # timing with extracted parasitics

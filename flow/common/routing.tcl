@@ -9,6 +9,7 @@ proc route_global {reports} {
     error "route: global route left overflow ($message), see congestion.rpt"
   }
   estimate_parasitics -global_routing
+  time_on_wires
   report_stage global_route
 }
 

@@ -16,6 +16,7 @@ proc set_case_analysis {value objects} {
 # repair hold in shift mode, with the functional mode's margin, and legalize
 proc repair_shift_hold {} {
   estimate_parasitics -placement
+  time_on_wires
   report_stage shift_before
   repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
 

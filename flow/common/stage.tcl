@@ -23,6 +23,18 @@ proc open_stage {} {
   set_parasitics
 }
 
+# read the constraints again once the wires are timed
+# The port budgets count from the register that at_mean_arrival picks at
+# the mean clock arrival, and it picks from the wires timed when the SDC is
+# read. Read before any wire, it picked a register 27 ps early, and the
+# input hold repair then buffered some 300 inputs that met their budget.
+proc time_on_wires {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_constraints $::env(STAGE_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # wire parasitics and the routing layers that estimates use
 proc set_parasitics {} {
   source [file join $::common_dir rc.tcl]

@@ -170,13 +170,39 @@ proc port_load {net port} {
   return ""
 }
 
+# clock arrival at the flops of a regional buffer, latest rise
+# Each leaf is measured at its first flop.
+proc region_arrival {region} {
+  set region_net [[[[lindex $region 0] getInst] findITerm Y] getNet]
+  set times {}
+  foreach leaf [net_loads $region_net] {
+    set leaf_name [[[lindex $leaf 0] getInst] getName]
+    set flop [lindex [get_pins -of_objects [get_nets ${leaf_name}_net] -filter "direction==input"] 0]
+    lappend times [pin_arrival $flop]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# tree latency before repair
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals [lmap region $regions {region_arrival $region}]
+puts [format "cts: regions reach their flops from %.1f to %.1f ps at the slow corner" \
+  [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
+
 # stitch the chains again, one clock region after another
 # At placement the chains follow the flops' places, and the regions' skew
 # then stood on a third of the links between regions: every shift hold
 # buffer of the first build sat on such a link. Each chain keeps its flops
-# and its ends, and visits its regions west to east (chain 0) or east to
-# west (chain 1), each region by nearest neighbour. Buffers that served
+# and its ends, and visits its regions from the latest clock to the
+# earliest, so that each link between regions captures on an earlier edge
+# than it launches, each region by nearest neighbour. Buffers that served
 # only the old links are removed.
+set region_arrivals [dict create]
+foreach region $regions arrival $arrivals {
+  dict set region_arrivals [[[lindex $region 0] getInst] getName] $arrival
+}
 set report [open [file join $::env(STAGE_REPORTS) scan_chains.txt] w]
 foreach chain {0 1} {
   lassign [chain_flops $chain] head flops
@@ -190,11 +216,9 @@ foreach chain {0 1} {
   foreach flop $flops {
     dict lappend groups [[flop_region $flop] getName] [list $flop {*}[centre $flop]]
   }
-  set sign [expr {$chain == 0 ? 1 : -1}]
   set order {}
   dict for {region members} $groups {
-    lassign [mean_place $members] x y
-    lappend order [list $region [expr {$sign * $x}]]
+    lappend order [list $region [expr {-[dict get $region_arrivals $region]}]]
   }
 
   # disconnect every scan input and the tail
@@ -247,27 +271,6 @@ while {$found} {
 puts "cts: $removed buffers of the old links removed"
 close $report
 detailed_placement
-
-# clock arrival at the flops of a regional buffer, latest rise
-# Each leaf is measured at its first flop.
-proc region_arrival {region} {
-  set region_net [[[[lindex $region 0] getInst] findITerm Y] getNet]
-  set times {}
-  foreach leaf [net_loads $region_net] {
-    set leaf_name [[[lindex $leaf 0] getInst] getName]
-    set flop [lindex [get_pins -of_objects [get_nets ${leaf_name}_net] -filter "direction==input"] 0]
-    lappend times [pin_arrival $flop]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# tree latency before repair
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set arrivals [lmap region $regions {region_arrival $region}]
-puts [format "cts: regions reach their flops from %.1f to %.1f ps at the slow corner" \
-  [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
 
 # tree report
 set file [file join $::env(STAGE_REPORTS) clock_tree.rpt]

@@ -19,6 +19,7 @@ write_spef $spef
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef
 }
+time_on_wires
 set before [note_before_repair $reports]
 
 # repair
@@ -42,6 +43,27 @@ puts "eco: [expr {$changed + $swapped}] instances added, removed, resized or mov
 # the whole tile on the guides, which takes about eight minutes.
 global_route -end_incremental -congestion_report_file [file join $reports congestion_eco.rpt]
 route_again $reports
+
+# repair hold again on the new routes
+# The full reroute moves wires that the repair timed, and took up to 10 ps
+# of hold from it, so the tile is extracted again and, while hold reads
+# under 5 ps, repaired and routed once more, at most twice.
+foreach round {1 2} {
+  extract_routed $reports eco_round$round
+  set hold [worst_hold]
+  puts [format "eco: hold WNS %.1f ps, setup WNS %.1f ps after routing" $hold [sta::worst_slack -max -scene slow]]
+  if {$hold >= 5} {
+    break
+  }
+  set before [instance_places]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 8 -repair_tns 100 -verbose
+  legalize_new_cells $before
+  lassign [count_changes $before] changed swapped
+  puts "eco: round $round changed [expr {$changed + $swapped}] instances"
+  global_route -end_incremental -congestion_report_file [file join $reports congestion_eco$round.rpt]
+  route_again $reports
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

@@ -13,11 +13,12 @@ set reports $::env(STAGE_REPORTS)
 # swaps of flavour.
 set spef [file join $reports routed.spef]
 set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [file join $top_flow_dir extract.tcl] \
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [file join $common_dir extract.tcl] \
   >@ stdout 2>@ stderr
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef
 }
+time_on_wires
 set before [note_before_repair $reports]
 
 # repair

@@ -23,6 +23,7 @@ estimate_parasitics -global_routing -spef_file [file join $reports global_route.
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner [file join $reports global_route_$corner.spef]
 }
+time_on_wires
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose

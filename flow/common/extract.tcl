@@ -1,4 +1,4 @@
-# Top parasitics of a routed database
+# Parasitics of a routed database
 
 # extract_parasitics drops the router's patches from the database in memory, so this session
 # writes the SPEF alone and saves no database.
