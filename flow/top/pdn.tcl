@@ -21,10 +21,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # straps over the whole die
 # M7 pairs every 10.8 um take 20 of the 169 tracks in each pitch, which leaves about 5,000 tracks
-# over the middle level for the 600 signals to and from the south level. M8 and M9 carry power only.
+# over the middle level for the 600 signals to and from the south level. M8 and M9 carry power only,
+# at the 2 um maximum width. The M9 straps keep their centres, since the bump feed points stand on
+# them (bumps.tcl). The M8 pitch divides the 40 um bump pitch, and each rail's M8 strap runs through
+# its own bumps' rows (VSS on multiples of 40 um, VDD 20 um off), so a bump's current enters M8
+# right under its pad.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+set bump_pitch 40.0
+set m8_pitch [expr {$bump_pitch / 5}]
+set core_y [microns [[$block getCoreArea] yMin]]
+set m8_offset [expr {$m8_pitch - fmod($core_y, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch $m8_pitch -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 
 # vias
 # pdngen packs V6 cuts 34 nm apart where the rules want 45, and V8 arrays need a wider pitch too.
@@ -37,13 +45,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # A tile's M6 straps are its supply pins; the M7 straps above join them.
-define_pdn_grid -macro -cells egcf_tile -name tile -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# The halo stays under the rows' 2 um, so that the core's M5 straps reach the last rail beside a
+# tile. At 2 um that rail had no via, and its cells were fed along M1 and M2 (22 mV on VSS).
+define_pdn_grid -macro -cells egcf_tile -name tile -voltage_domains CORE -halo {1.8 1.8 1.8 1.8}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files
-# Their supply pins run across them on M4 and meet the spine's M5 straps.
-define_pdn_grid -macro -cells fakeregfile_64x64 -name sram -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# Each one draws 11 mA per rail in the drop analysis, through 18 M4 strips of each rail that run
+# across it. Its own grid follows the placement and mirror of every copy: seven M5 pairs cross all
+# strips, ten M6 pairs join them, and three M7 pairs take the current up to M8. The straps stay
+# inside the macro and keep 0.4 um clear of its pin edge. The halo is small, so that the core's
+# straps beside a macro survive and the rows next to its pins stay close to a strap.
+proc centred_offset {extent count pitch width spacing} {
+  set span [expr {($count - 1) * $pitch + 2 * $width + $spacing}]
+  return [expr {($extent - $span) / 2.0 + $width / 2.0}]
+}
+set sram_master [[ord::get_db] findMaster fakeregfile_64x64]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+define_pdn_grid -macro -cells fakeregfile_64x64 -name sram -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 \
+  -offset [centred_offset $sram_width 7 1.2 0.12 0.072]
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 \
+  -offset [centred_offset $sram_height 10 2.7 0.288 0.096]
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5 -pitch 2.8 \
+  -offset [centred_offset $sram_width 3 2.8 0.544 0.5]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
