@@ -47,6 +47,8 @@ help:
 	@echo "signoff          both levels from a clean checkout to GDS, their sign-off and every own check"
 	@echo "top-handoff      hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC"
 	@echo "flat-timing      timing of the top with the eight tiles' netlists and SPEFs, per corner and mode"
+	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
+	@echo "release-requests bench run of ring requests that open just after a core reset ends (fails on the frozen RTL)"
 
 # content keys
 # A stage reruns when the content of what it reads changes, never for a
@@ -264,3 +266,12 @@ clean-tile:
 
 # continuous integration
 -include $(FLOW)/ci.mk
+
+# proofs of surviving mutants
+-include $(ROOT)/formal/formal.mk
+
+# ring requests around a core reset release
+# This run fails on the frozen RTL and stands in signoff/pending, so CI leaves it out.
+.PHONY: release-requests
+release-requests:
+	THREADS=$(THREADS) scripts/release_requests_sim.sh

@@ -12,7 +12,9 @@ The tests are runs of the top-level testbench: ``+test=workload`` and the
 directed runs ``ties``, ``saturation``, ``alignment``, ``late``,
 ``freshness``, ``ring``, ``handshake``, ``frame_reset`` and ``resets`` (the
 last with two seeds). Every run passes on the RTL, checked against the
-reference model frame by frame. The bench may not observe the SRAM pins, so
+reference model frame by frame. The ``release_requests`` run covers the open
+case A4 and fails on the RTL, so it is kept out of that set and runs with
+``make release-requests``. The bench may not observe the SRAM pins, so
 the rule that no cycle reads and writes one address is checked through its
 effect: every accepted stream at most 3 cycles late must arrive with no stale
 flag and intact data.
@@ -190,16 +192,48 @@ flag and intact data.
        specification lists it as a limit.
      - Not tested
    * - A3
-     - Three mutants survive the bench (29 of 30 and 18 of 20 caught). The
-       phase bit 1 of the crossing timer's tolerance compare stuck at 0 is
-       equivalent: a 5-bit phase with that bit cleared is at most 3 exactly
-       when the phase is. The configuration ring's stale-request clear and
-       its three-cycle commit confirmation make no difference at the pins
-       with the specified clocks: the ring side has already closed a request
-       as refused before the stray acknowledge, and a request stays high for
-       at least 22 core cycles, longer than the confirmation window.
+     - Three mutants survived the bench. In the crossing timer, bit 1 of
+       the phase stuck at 0 in the tolerance compare (``phase <= 3``). In
+       the configuration ring, the clear of ``request_stale`` stuck at 0,
+       and the commit after three confirming cycles inverted, so that it
+       commits after one. The ``ring`` run waited ten ring edges after
+       every request, so it never saw the second mutant serve a request
+       that was open across a core reset. That late acknowledge keeps the
+       ring side busy after the request has closed as refused, and the
+       shifts there are dropped.
      - minor
-     - No design change. The ``ring`` run drives requests around minimum
-       core resets at seven offsets, which reach the faulty path of the
-       second mutant without a visible effect.
-     - ``signoff`` mutants
+     - No design change. The ``ring`` run now watches 174 requests, each
+       met by a core reset of minimum length that falls from 16 core
+       cycles before to 12 after the request edge, at ring periods of 10,
+       12.3 and 14.9 ns. It shifts at every ring edge, takes the close
+       from ``ring_dout`` and checks the outcome and every later shift,
+       which catches the ``request_stale`` mutant. ``make formal-mutants``
+       proves the timer mutant equivalent with eqy: the compare with bit 1
+       cleared is true exactly when the phase is at most 3. The
+       confirmation mutant commits two core cycles early, inside a window
+       in which no ring edge can fall, so no test reaches it, but it is
+       not proved. With the specified clocks and reset lengths, abc pdr
+       left it undecided after 90 minutes, and a bounded check finds no
+       difference at ``ring_dout``, nor in the active configuration once
+       ``quiet`` has been low for four core cycles, within 50 core cycles
+       of a start from zeros. With a ring clock of two core cycles the same
+       check fails, since the three cycles then guard the commit against
+       a ring reset. It stays a survivor. The same sweep, moved to before
+       the request edge, found A4.
+     - ``ring`` run, ``signoff`` mutants (29 of 30 and 19 of 20 caught),
+       ``make formal-mutants``
+   * - A4
+     - A core reset ends, and a ring request opens before the ring side
+       has seen that reset through its synchronizer. When the reset arrives
+       there, the ring side closes the request as refused. The core is
+       already out of reset and serves the request, and its acknowledge
+       keeps the ring side busy, so the shifts at the next one or two ring
+       edges are dropped, although the interface says that a shift acts at
+       every edge with no request open.
+     - moderate
+     - Open. The RTL is frozen, so a fix must come as an ECO: a patch in
+       ``eco/`` that make applies to a copy of the RTL, with its own
+       sign-off configuration. Until then the case stands in
+       ``signoff/pending``.
+     - ``release_requests`` run (``make release-requests``), which fails on
+       the design

@@ -28,6 +28,15 @@ module egcf_tb;
   localparam int RING_SHIFT_ONE = 2;
   localparam int RING_UPDATE = 3;
   localparam int RING_CAPTURE = 4;
+  localparam int RING_WATCH_UPDATE = 5;
+  localparam int RING_WATCH_CAPTURE = 6;
+  localparam int RING_MARK = 7;
+  localparam int WATCH_SHIFTS = 12;
+  localparam int WATCH_CANDIDATES = 4;
+  localparam int REQUEST_LEAD_LOW = -16;
+  localparam int REQUEST_LEAD_HIGH = 12;
+  localparam int RELEASE_LEAD_LOW = -22;
+  localparam int RELEASE_LEAD_HIGH = -17;
 
   localparam int SILENT = -99;
   localparam int PRODUCT_BLOCKS = COEFFICIENT_BITS + WORKING_POINTS;
@@ -234,6 +243,7 @@ module egcf_tb;
   localparam int STEP_OVERRIDE = 17;
   localparam int STEP_RESOLVE = 18;
   localparam int STEP_CALL = 19;
+  localparam int STEP_RING_PREPARE = 20;
 
   localparam int CALL_JUNK = 0;
   localparam int CALL_CHECKING = 1;
@@ -243,6 +253,8 @@ module egcf_tb;
   localparam int CALL_FIRST_CYCLE_TRAFFIC = 5;
   localparam int CALL_RELEASE_AT = 6;
   localparam int CALL_WORKLOAD_END = 7;
+  localparam int CALL_RING_PERIOD = 8;
+  localparam int CALL_WATCH_REPORT = 9;
 
   // One timed step of a test; the tests only fill the queue, so every wait has one call site
   class bench_step;
@@ -329,6 +341,28 @@ module egcf_tb;
     bit collected [$];
     int requests_done = 0;
     int requests_refused = 0;
+
+    // Watched request state
+    real ring_period = RING_PERIOD;
+    bit watch_active = 1'b0;
+    bit watch_opened = 1'b0;
+    bit watch_closed = 1'b0;
+    int watch_kind = RING_IDLE;
+    bit watch_before = 1'b0;
+    bit watch_din = 1'b0;
+    int watch_open_edge = 0;
+    int watch_close_edge = 0;
+    int watch_after = 0;
+    bit [RING_BITS-1:0] watch_candidate [WATCH_CANDIDATES];
+    bit watch_valid [WATCH_CANDIDATES];
+    bit [RING_BITS-1:0] watch_done_image = '0;
+    int watch_trials = 0;
+    int watch_done = 0;
+    int watch_refused = 0;
+    int watch_unseen = 0;
+    int watch_earliest = 1 << 30;
+    int watch_latest = -1;
+    bit swept = 1'b0;
 
     // Pins as sampled at the last edge, and the values to drive next
     logic core_rst_n;
@@ -1013,6 +1047,8 @@ module egcf_tb;
           shadow = '0;
           shadow_known = '1;
           request_wait = 0;
+          if (watch_active)
+            bench_fault("a ring reset during a watched request");
         end
         ring_low_edges++;
         if (ring_low_edges >= RING_RESET_GRACE && ring_dout !== 1'b0)
@@ -1023,30 +1059,40 @@ module egcf_tb;
           ring_release_edge = ring_cycle;
         end
 
-        // check ring_dout before this edge moves it
-        if (request_wait == 0 && shadow_known[0] && ring_dout !== shadow[0])
-          fail($sformatf("ring_dout %b, expected %b", ring_dout, shadow[0]));
-        if (ring_collect && (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE))
-          collected.push_back(ring_dout);
-
-        // apply the access that this edge samples
-        if (ring_driven != RING_IDLE) begin
-          if (ring_cycle == ring_release_edge) begin
-            $display("ring cycle %0d: access %0d in the first cycle after the ring reset, to be ignored", ring_cycle, ring_driven);
-          end else if (ring_cycle <= ring_release_edge + RELEASE_WINDOW) begin
-            bench_fault("a ring access while the ring reset is being released");
-          end else if (request_wait > 0) begin
-            bench_fault("a ring access while a request is open");
-          end else if (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE) begin
-            shadow = {ring_driven == RING_SHIFT_ONE, shadow[RING_BITS-1:1]};
-            shadow_known = {1'b1, shadow_known[RING_BITS-1:1]};
-          end else begin
-            open_request(ring_driven);
+        // a watched request follows its own rules, and the edge that ends it drives the next access
+        if (watch_active) begin
+          watch_edge();
+          if (watch_active) begin
+            drive_watch();
+            ring_cycle++;
+            return;
           end
-        end else if (request_wait > 0) begin
-          request_wait--;
-          if (request_wait == 0)
-            close_request();
+        end else begin
+          // check ring_dout before this edge moves it
+          if (request_wait == 0 && shadow_known[0] && ring_dout !== shadow[0])
+            fail($sformatf("ring_dout %b, expected %b", ring_dout, shadow[0]));
+          if (ring_collect && (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE))
+            collected.push_back(ring_dout);
+
+          // apply the access that this edge samples
+          if (ring_driven != RING_IDLE && ring_driven != RING_MARK) begin
+            if (ring_cycle == ring_release_edge) begin
+              $display("ring cycle %0d: access %0d in the first cycle after the ring reset, to be ignored", ring_cycle, ring_driven);
+            end else if (ring_cycle <= ring_release_edge + RELEASE_WINDOW) begin
+              bench_fault("a ring access while the ring reset is being released");
+            end else if (request_wait > 0) begin
+              bench_fault("a ring access while a request is open");
+            end else if (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE) begin
+              shadow = {ring_driven == RING_SHIFT_ONE, shadow[RING_BITS-1:1]};
+              shadow_known = {1'b1, shadow_known[RING_BITS-1:1]};
+            end else begin
+              open_request(ring_driven);
+            end
+          end else if (request_wait > 0) begin
+            request_wait--;
+            if (request_wait == 0)
+              close_request();
+          end
         end
       end
 
@@ -1055,11 +1101,161 @@ module egcf_tb;
       if (request_wait == 0 && ring_actions.size() > 0)
         next = ring_actions.pop_front();
       ring_driven = next;
+      if (next == RING_WATCH_UPDATE || next == RING_WATCH_CAPTURE) begin
+        start_watch(next);
+        drive_watch();
+        next_update = next == RING_WATCH_UPDATE;
+        next_capture = next == RING_WATCH_CAPTURE;
+        ring_cycle++;
+        return;
+      end
       next_shift = next == RING_SHIFT_ZERO || next == RING_SHIFT_ONE;
       next_din = next == RING_SHIFT_ONE || (next == RING_IDLE && $urandom % 2 == 1);
       next_update = next == RING_UPDATE;
       next_capture = next == RING_CAPTURE;
       ring_cycle++;
+    endfunction
+
+    // Watched requests
+    // The bench shifts at every edge of a watched request. It takes the closing edge from ring_dout, which
+    // shows the new outcome bit at once. After a refusal every later shift must act.
+
+    function void start_watch(int kind);
+      if (shadow_known != '1)
+        bench_fault("a watched request on a ring that is not fully known");
+      watch_active = 1'b1;
+      watch_opened = 1'b0;
+      watch_closed = 1'b0;
+      watch_kind = kind;
+      watch_before = shadow[0];
+      watch_after = 0;
+      watch_trials++;
+    endfunction
+
+    function void drive_watch();
+      watch_din = $urandom % 2;
+      next_shift = 1'b1;
+      next_din = watch_din;
+      next_update = 1'b0;
+      next_capture = 1'b0;
+    endfunction
+
+    // Keep the ring bits on which every outcome that still fits agrees
+    function void end_watch();
+      bit first;
+      watch_active = 1'b0;
+      ring_driven = RING_IDLE;
+      first = 1'b1;
+      shadow_known = '1;
+      for (int i = 0; i < WATCH_CANDIDATES; i++) begin
+        if (!watch_valid[i])
+          continue;
+        if (first)
+          shadow = watch_candidate[i];
+        shadow_known &= ~(shadow ^ watch_candidate[i]);
+        first = 1'b0;
+      end
+    endfunction
+
+    function void watch_edge();
+      int age;
+
+      // the edge that opens the request drops its shift
+      if (!watch_opened) begin
+        watch_opened = 1'b1;
+        watch_open_edge = ring_cycle;
+        watch_done_image = ring_image(active, status_word(OUTCOME_DONE, sticky_alignment, sticky_stale, active.enable));
+        return;
+      end
+
+      // find the closing edge
+      age = ring_cycle - watch_open_edge;
+      if (!watch_closed) begin
+        if (ring_dout === watch_before) begin
+          if (age < REQUEST_CYCLES)
+            return;
+          if (watch_kind == RING_WATCH_CAPTURE) begin
+            fail($sformatf("capture opened at ring cycle %0d not closed by edge %0d", watch_open_edge,
+                           watch_open_edge + REQUEST_CYCLES - 1));
+            shadow_known = '0;
+          end else begin
+            // an update done keeps bit 0 at 1, so its closing edge is not seen
+            watch_unseen++;
+            shadow_known = '0;
+          end
+          watch_active = 1'b0;
+          ring_driven = RING_IDLE;
+          return;
+        end
+        if (ring_dout !== !watch_before) begin
+          fail($sformatf("ring_dout %b while a request is open", ring_dout));
+          watch_active = 1'b0;
+          shadow_known = '0;
+          return;
+        end
+        watch_closed = 1'b1;
+        watch_close_edge = ring_cycle - 1;
+        if (age - 1 < watch_earliest)
+          watch_earliest = age - 1;
+        if (age - 1 > watch_latest)
+          watch_latest = age - 1;
+        // A refusal closes the request at once. A done capture came with the acknowledge, whose fall
+        // the ring side may still wait for over up to two more edges (candidates 1 to 3).
+        watch_candidate[0] = {shadow[RING_BITS-1:2],
+                              watch_kind == RING_WATCH_UPDATE ? OUTCOME_UPDATE_REFUSED : OUTCOME_CAPTURE_REFUSED};
+        watch_valid[0] = 1'b1;
+        for (int i = 1; i < WATCH_CANDIDATES; i++) begin
+          watch_candidate[i] = watch_done_image;
+          watch_valid[i] = watch_kind == RING_WATCH_CAPTURE;
+        end
+      end
+
+      // every edge after the closing one shifts, but for the waits that a candidate allows
+      for (int i = 0; i < WATCH_CANDIDATES; i++) begin
+        if (watch_valid[i] && ring_dout !== watch_candidate[i][0])
+          watch_valid[i] = 1'b0;
+        if (i == 0 || watch_after >= i - 1)
+          watch_candidate[i] = {watch_din, watch_candidate[i][RING_BITS-1:1]};
+      end
+      if (watch_valid.sum() with (int'(item)) == 0) begin
+        fail($sformatf("ring_dout %b at shift %0d after the request closed at ring cycle %0d (opened at %0d) fits no outcome",
+                       ring_dout, watch_after, watch_close_edge, watch_open_edge));
+        watch_active = 1'b0;
+        ring_driven = RING_IDLE;
+        shadow_known = '0;
+        return;
+      end
+      watch_after++;
+      if (watch_after > WATCH_SHIFTS) begin
+        if (watch_valid[0] && watch_valid.sum() with (int'(item)) == 1)
+          watch_refused++;
+        else if (!watch_valid[0])
+          watch_done++;
+        end_watch();
+      end
+    endfunction
+
+    // Shift until ring[0] holds the bit that the request's outcome will flip, with a zero two places up
+    function void prepare_watch(int kind);
+      bit wanted;
+      int shifts;
+      bit [RING_BITS-1:0] image;
+
+      wanted = kind == RING_WATCH_UPDATE;
+      shifts = -1;
+      if (shadow_known == '1)
+        for (int j = 0; j + 2 < RING_BITS && shifts < 0; j++)
+          if (shadow[j] == wanted && shadow[j + 2] == 1'b0)
+            shifts = j;
+      if (shifts < 0) begin
+        image = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        image[0] = wanted;
+        image[2] = 1'b0;
+        ring_push_bits(image, RING_BITS);
+      end else begin
+        for (int j = 0; j < shifts; j++)
+          ring_actions.push_back($urandom % 2 ? RING_SHIFT_ONE : RING_SHIFT_ZERO);
+      end
     endfunction
 
     bench_step steps [$];
@@ -1179,7 +1375,7 @@ module egcf_tb;
     endfunction
 
     function bit ring_busy();
-      return ring_actions.size() > 0 || request_wait > 0 || ring_driven != RING_IDLE;
+      return ring_actions.size() > 0 || request_wait > 0 || ring_driven != RING_IDLE || watch_active;
     endfunction
 
     function bit quiet(int idle);
@@ -1239,6 +1435,17 @@ module egcf_tb;
           if (core_cycle != argument)
             bench_fault("core reset release missed the crossing start");
         end
+        CALL_RING_PERIOD: ring_period = argument / 1000.0;
+        CALL_WATCH_REPORT: begin
+          $display("%s: ring period %.3f ns: %0d watched requests, %0d done, %0d refused, %0d updates closed unseen, closed at edges k+%0d to k+%0d",
+                   test_name, ring_period, watch_trials, watch_done, watch_refused, watch_unseen, watch_earliest, watch_latest);
+          watch_trials = 0;
+          watch_done = 0;
+          watch_refused = 0;
+          watch_unseen = 0;
+          watch_earliest = 1 << 30;
+          watch_latest = -1;
+        end
         CALL_WORKLOAD_END: begin
           $display("FIGURE frame_interval_cycles %0d", interval_high);
           if (interval_high != CROSSING_CYCLES || interval_low != CROSSING_CYCLES)
@@ -1257,6 +1464,7 @@ module egcf_tb;
         STEP_RING_LOAD_ACTIVE: ring_push_bits(ring_image(active, $urandom), RING_BITS);
         STEP_RING_PEEK: ring_push_bits({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom}, item.count);
         STEP_RING_PUSH: ring_actions.push_back(item.count);
+        STEP_RING_PREPARE: prepare_watch(item.count);
         STEP_RING_REQUEST: ring_actions.push_back(item.count);
         STEP_RING_DRAIN: begin
         end
@@ -2563,6 +2771,15 @@ module egcf_tb;
         send_run(next_phase() + 10, 2, offsets, -1);
         void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
         capture_check();
+      end else if (request_sweep(stage - 12 - 2 * STALE_LEADS, REQUEST_LEAD_LOW, REQUEST_LEAD_HIGH)) begin
+        return 1'b1;
+      end else if (!swept) begin
+        // the configuration still commits after the sweep, and frames follow it
+        swept = 1'b1;
+        configure(saved_second);
+        send_run(next_phase() + 10, 2, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        capture_check();
       end else begin
         return 1'b0;
       end
@@ -2688,6 +2905,85 @@ module egcf_tb;
       return 1'b0;
     endfunction
 
+    // Watched requests that meet a core reset of minimum length, the reset falling from lead_low to
+    // lead_high core cycles after the request edge, at ring periods from 10 ns up to the 15.9 ns that the
+    // minimum core reset allows. Returns 0 once the sweep is done.
+    function bit request_sweep(int index, int lead_low, int lead_high);
+      int trials;
+      int trial;
+      int period_index;
+      int lead;
+      int kind;
+      real periods [3];
+
+      periods = '{10.0, 12.3, 14.9};
+      trials = 2 * (lead_high - lead_low + 1);
+      trial = index % (trials + 1);
+      period_index = index / (trials + 1);
+      if (period_index >= 3)
+        return 1'b0;
+
+      if (trial == 0) begin
+        $display("%s: ring period %.1f ns, core reset %0d to %0d core cycles after the request edge",
+                 test_name, periods[period_index], lead_low, lead_high);
+        call(CALL_RING_PERIOD, int'(periods[period_index] * 1000.0));
+        void'(step(STEP_RING_WAIT, 4));
+        return 1'b1;
+      end
+
+      // updates only where the core reset is in force before the commit, so that ring_dout shows the outcome
+      lead = lead_low + (trial - 1) / 2;
+      kind = trial % 2 == 1 && lead <= 4 ? RING_WATCH_UPDATE : RING_WATCH_CAPTURE;
+      void'(step(STEP_RING_PREPARE, kind));
+      void'(step(STEP_RING_PUSH, RING_MARK));
+      void'(step(STEP_RING_PUSH, kind));
+      void'(step(STEP_UNTIL_RING_DRIVEN, RING_MARK));
+      wait_delay(2.0 * periods[period_index] + (lead + ($urandom % 100) / 100.0) * core_period);
+      void'(step(STEP_CORE_PIN, 0));
+      void'(step(STEP_CORE_WAIT, CORE_RESET_CYCLES));
+      wait_delay(0.2);
+      void'(step(STEP_CORE_PIN, 1));
+      void'(step(STEP_RING_DRAIN));
+
+      // read the configuration back at the end of each period, then return to 10 ns
+      if (trial == trials) begin
+        call(CALL_WATCH_REPORT);
+        void'(step(STEP_CORE_WAIT, RELEASE_SETTLE));
+        capture_check();
+        if (period_index == 2) begin
+          call(CALL_RING_PERIOD, int'(RING_PERIOD * 1000.0));
+          void'(step(STEP_RING_WAIT, 4));
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Requests that open after a core reset has ended but before the ring side has seen it
+    function bit test_release_requests(int stage);
+      int offsets [STREAMS];
+
+      if (stage == 0) begin
+        saved_first = random_config(2000, 8000);
+        start_run(saved_first);
+        return 1'b1;
+      end
+      if (request_sweep(stage - 1, RELEASE_LEAD_LOW, RELEASE_LEAD_HIGH))
+        return 1'b1;
+
+      // a configuration and frames after the sweep
+      if (!swept) begin
+        swept = 1'b1;
+        configure(saved_first);
+        on_time(offsets);
+        clean_streams = '1;
+        send_run(next_phase() + 10, 2, offsets, -1);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        capture_check();
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // Each reset alone in traffic, both at their minimum from a random state, and an access right after each
     function bit test_resets(int stage);
       int offsets [STREAMS];
@@ -2803,6 +3099,7 @@ module egcf_tb;
         "handshake": return test_handshake(stage);
         "frame_reset": return test_frame_reset(stage);
         "resets": return test_resets(stage);
+        "release_requests": return test_release_requests(stage);
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);
           $finish;
@@ -2834,13 +3131,16 @@ module egcf_tb;
     end
   end
 
+  // The ring period may change between cycles; a test sets it through the bench.
   initial begin
+    real period;
     #(RING_OFFSET);
     forever begin
+      period = tb != null ? tb.ring_period : RING_PERIOD;
       ring_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(period / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(period / 2.0);
     end
   end
 
@@ -2899,7 +3199,7 @@ module egcf_tb;
 
     // let the ring finish what the step gave it
     if (item.kind == STEP_RING_LOAD || item.kind == STEP_RING_LOAD_ACTIVE || item.kind == STEP_RING_PEEK
-        || item.kind == STEP_RING_REQUEST || item.kind == STEP_RING_DRAIN) begin
+        || item.kind == STEP_RING_REQUEST || item.kind == STEP_RING_DRAIN || item.kind == STEP_RING_PREPARE) begin
       while (tb.ring_busy())
         @(ring_tick);
       tb.ring_collect = 1'b0;

@@ -23,7 +23,11 @@ passes at its own level (run 010). The top fails in two checks (run 014):
 static IR drop at the register files, and the slew of 73 pins at SS. Flat
 timing of the whole chip misses setup on eight paths into the tiles, whose
 inputs the top drives with slow edges. The RTL is frozen at commit 3d4ae64
-(see the specification). `signoff/pending` lists what is open.
+(see the specification). `signoff/pending` lists what is open. Among
+it is a fault of the configuration ring, which drops one or two shifts
+when a ring request opens just after a core reset ends
+(`make release-requests`, design review A4). With the RTL frozen, its fix
+must come as an ECO.
 
 The committed scripts are ahead of these runs. The tile now has the
 116.64 x 58.32 um outline of the locked die-area goal and stitches its scan
@@ -46,7 +50,7 @@ built and signed off with them yet, so the figures below are those of runs
 | tile utilization 58% | 57.5% placed, 59.94% routed (missed); 56.7% routed on the new outline (trial) | runs 004, 010, 017, `scripts/utilization.tcl` |
 | top 1.4:1, tiles 2:1, keep-out a quarter by a third | 379.44 x 271.03 um, tile 114.48 x 57.24 um, keep-out clear on M1 to M7 | run 007, `scripts/check_floorplan.tcl` |
 | Vt mix: SLVT at most 28%, RVT at least 30% | tile 62% RVT, top 82% RVT, no SLVT (routed) | runs 010, 014, `scripts/vt_mix.tcl` |
-| bench, coverage (90%), mutants | 11 runs pass; 100% lines and branches; mutants 29 of 30 and 18 of 20 | signoff, `make ci` |
+| bench, coverage (90%), mutants | 11 runs pass; 100% lines and branches; mutants 29 of 30 and 19 of 20 (`make formal-mutants` proves the timer survivor equivalent and checks the ring survivor to a bounded depth) | signoff, `make ci` |
 | static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.28%; top 4.16% VDD, 4.04% VSS at the register files (missed) | runs 010, 014 |
 | slew, capacitance, fanout | tile pass; top 73 pins over 0.32 ns at SS (missed) | runs 010, 014 |
 | routing, DRC, LVS | both levels: no router violation, DRC and LVS pass | runs 010, 014 |
@@ -74,6 +78,8 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 | `make flat-timing` | the top linked with the eight tiles' netlists and SPEFs, in `sta`, per corner and mode |
 | `make top-handoff` | the top's hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `signoff run signoff/egcf_top.toml` | the sign-off of a level (also `egcf_tile`) |
+| `make formal-mutants` | proves the crossing timer's surviving mutant equivalent (eqy) and checks the configuration ring's to a bounded depth (sby), each beside a control that must fail; about 10 minutes on 2 cores |
+| `make release-requests` | the bench's `release_requests` run: ring requests that open just after a core reset ends. It fails on the frozen RTL, stands in `signoff/pending` and is not part of `make ci` |
 
 `build/` is created by the Makefile. The design documents are in `doc/`:
 the specification, the interface, the integration notes and the design review table.
@@ -83,7 +89,8 @@ the specification, the interface, the integration notes and the design review ta
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module a file |
-| `sim/` | the simulation model of the register-file macro |
+| `sim/` | the simulation model of the register-file macro, and models of the kit cells that the proofs and the bench scripts read |
+| `formal/` | proofs and bounded checks of the mutants that the bench leaves |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages of each level |
