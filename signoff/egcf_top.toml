@@ -91,34 +91,37 @@ sources.VDD = [
   ["M9", 95.080, 20.000], ["M9", 103.080, 20.000], ["M9", 135.080, 20.000], ["M9", 143.080, 20.000],
   ["M9", 175.080, 20.000], ["M9", 183.080, 20.000], ["M9", 215.080, 20.000], ["M9", 223.080, 20.000],
   ["M9", 255.080, 20.000], ["M9", 263.080, 20.000], ["M9", 295.080, 20.000], ["M9", 303.080, 20.000],
-  ["M9", 335.080, 20.000], ["M9", 343.080, 20.000], ["M9", 15.080, 60.000], ["M9", 23.080, 60.000],
-  ["M9", 55.080, 60.000], ["M9", 63.080, 60.000], ["M9", 95.080, 60.000], ["M9", 103.080, 60.000],
-  ["M9", 135.080, 60.000], ["M9", 143.080, 60.000], ["M9", 175.080, 60.000], ["M9", 183.080, 60.000],
-  ["M9", 215.080, 60.000], ["M9", 223.080, 60.000], ["M9", 255.080, 60.000], ["M9", 263.080, 60.000],
-  ["M9", 295.080, 60.000], ["M9", 303.080, 60.000], ["M9", 335.080, 60.000], ["M9", 343.080, 60.000],
+  ["M9", 335.080, 20.000], ["M9", 343.080, 20.000], ["M9", 375.080, 20.000], ["M9", 383.080, 20.000],
+  ["M9", 15.080, 60.000], ["M9", 23.080, 60.000], ["M9", 55.080, 60.000], ["M9", 63.080, 60.000],
+  ["M9", 95.080, 60.000], ["M9", 103.080, 60.000], ["M9", 135.080, 60.000], ["M9", 143.080, 60.000],
+  ["M9", 175.080, 60.000], ["M9", 183.080, 60.000], ["M9", 215.080, 60.000], ["M9", 223.080, 60.000],
+  ["M9", 255.080, 60.000], ["M9", 263.080, 60.000], ["M9", 295.080, 60.000], ["M9", 303.080, 60.000],
+  ["M9", 335.080, 60.000], ["M9", 343.080, 60.000], ["M9", 375.080, 60.000], ["M9", 383.080, 60.000],
   ["M9", 15.080, 100.000], ["M9", 23.080, 100.000], ["M9", 55.080, 100.000], ["M9", 63.080, 100.000],
   ["M9", 95.080, 100.000], ["M9", 103.080, 100.000], ["M9", 135.080, 100.000], ["M9", 143.080, 100.000],
   ["M9", 175.080, 100.000], ["M9", 183.080, 100.000], ["M9", 215.080, 100.000], ["M9", 223.080, 100.000],
   ["M9", 255.080, 100.000], ["M9", 263.080, 100.000], ["M9", 295.080, 100.000], ["M9", 303.080, 100.000],
-  ["M9", 335.080, 100.000], ["M9", 343.080, 100.000], ["M9", 15.080, 140.000], ["M9", 23.080, 140.000],
-  ["M9", 55.080, 140.000], ["M9", 63.080, 140.000], ["M9", 95.080, 140.000], ["M9", 103.080, 140.000],
-  ["M9", 135.080, 140.000], ["M9", 143.080, 140.000], ["M9", 175.080, 140.000], ["M9", 183.080, 140.000],
-  ["M9", 215.080, 140.000], ["M9", 223.080, 140.000], ["M9", 255.080, 140.000], ["M9", 263.080, 140.000],
-  ["M9", 295.080, 140.000], ["M9", 303.080, 140.000], ["M9", 335.080, 140.000], ["M9", 343.080, 140.000],
+  ["M9", 335.080, 100.000], ["M9", 343.080, 100.000], ["M9", 375.080, 100.000], ["M9", 383.080, 100.000],
+  ["M9", 15.080, 140.000], ["M9", 23.080, 140.000], ["M9", 55.080, 140.000], ["M9", 63.080, 140.000],
+  ["M9", 95.080, 140.000], ["M9", 103.080, 140.000], ["M9", 135.080, 140.000], ["M9", 143.080, 140.000],
+  ["M9", 175.080, 140.000], ["M9", 183.080, 140.000], ["M9", 215.080, 140.000], ["M9", 223.080, 140.000],
+  ["M9", 255.080, 140.000], ["M9", 263.080, 140.000], ["M9", 295.080, 140.000], ["M9", 303.080, 140.000],
+  ["M9", 335.080, 140.000], ["M9", 343.080, 140.000], ["M9", 375.080, 140.000], ["M9", 383.080, 140.000],
   ["M9", 15.080, 180.000], ["M9", 23.080, 180.000], ["M9", 55.080, 180.000], ["M9", 63.080, 180.000],
   ["M9", 95.080, 180.000], ["M9", 103.080, 180.000], ["M9", 135.080, 180.000], ["M9", 143.080, 180.000],
   ["M9", 175.080, 180.000], ["M9", 183.080, 180.000], ["M9", 215.080, 180.000], ["M9", 223.080, 180.000],
   ["M9", 255.080, 180.000], ["M9", 263.080, 180.000], ["M9", 295.080, 180.000], ["M9", 303.080, 180.000],
-  ["M9", 335.080, 180.000], ["M9", 343.080, 180.000], ["M9", 15.080, 220.000], ["M9", 23.080, 220.000],
-  ["M9", 55.080, 220.000], ["M9", 63.080, 220.000], ["M9", 95.080, 220.000], ["M9", 103.080, 220.000],
-  ["M9", 135.080, 220.000], ["M9", 143.080, 220.000], ["M9", 175.080, 220.000], ["M9", 183.080, 220.000],
-  ["M9", 215.080, 220.000], ["M9", 223.080, 220.000], ["M9", 255.080, 220.000], ["M9", 263.080, 220.000],
-  ["M9", 295.080, 220.000], ["M9", 303.080, 220.000], ["M9", 335.080, 220.000], ["M9", 343.080, 220.000],
+  ["M9", 335.080, 180.000], ["M9", 343.080, 180.000], ["M9", 375.080, 180.000], ["M9", 383.080, 180.000],
+  ["M9", 15.080, 220.000], ["M9", 23.080, 220.000], ["M9", 55.080, 220.000], ["M9", 63.080, 220.000],
+  ["M9", 95.080, 220.000], ["M9", 103.080, 220.000], ["M9", 135.080, 220.000], ["M9", 143.080, 220.000],
+  ["M9", 175.080, 220.000], ["M9", 183.080, 220.000], ["M9", 215.080, 220.000], ["M9", 223.080, 220.000],
+  ["M9", 255.080, 220.000], ["M9", 263.080, 220.000], ["M9", 295.080, 220.000], ["M9", 303.080, 220.000],
+  ["M9", 335.080, 220.000], ["M9", 343.080, 220.000], ["M9", 375.080, 220.000], ["M9", 383.080, 220.000],
   ["M9", 15.080, 260.000], ["M9", 23.080, 260.000], ["M9", 55.080, 260.000], ["M9", 63.080, 260.000],
   ["M9", 95.080, 260.000], ["M9", 103.080, 260.000], ["M9", 135.080, 260.000], ["M9", 143.080, 260.000],
   ["M9", 175.080, 260.000], ["M9", 183.080, 260.000], ["M9", 215.080, 260.000], ["M9", 223.080, 260.000],
   ["M9", 255.080, 260.000], ["M9", 263.080, 260.000], ["M9", 295.080, 260.000], ["M9", 303.080, 260.000],
-  ["M9", 335.080, 260.000], ["M9", 343.080, 260.000],
+  ["M9", 335.080, 260.000], ["M9", 343.080, 260.000], ["M9", 375.080, 260.000], ["M9", 383.080, 260.000]
 ]
 sources.VSS = [
   ["M9", 35.080, 40.000], ["M9", 43.080, 40.000], ["M9", 75.080, 40.000], ["M9", 83.080, 40.000],
@@ -147,5 +150,5 @@ sources.VSS = [
   ["M9", 75.080, 240.000], ["M9", 83.080, 240.000], ["M9", 115.080, 240.000], ["M9", 123.080, 240.000],
   ["M9", 155.080, 240.000], ["M9", 163.080, 240.000], ["M9", 195.080, 240.000], ["M9", 203.080, 240.000],
   ["M9", 235.080, 240.000], ["M9", 243.080, 240.000], ["M9", 275.080, 240.000], ["M9", 283.080, 240.000],
-  ["M9", 315.080, 240.000], ["M9", 323.080, 240.000], ["M9", 355.080, 240.000], ["M9", 363.080, 240.000],
+  ["M9", 315.080, 240.000], ["M9", 323.080, 240.000], ["M9", 355.080, 240.000], ["M9", 363.080, 240.000]
 ]
