@@ -26,6 +26,7 @@ help:
 	@echo "tile-cts         clock tree, then setup and hold repair in both modes"
 	@echo "tile-route       global route with repair, then detailed route"
 	@echo "tile-eco         timing repair on the routed tile, with extracted parasitics"
+	@echo "tile-vt          threshold-voltage recovery: swaps to RVT where both modes keep their margins"
 	@echo "tile-final       fill, final checks, database, DEF, netlist and SPEF"
 	@echo "tile-gds         GDS of the final tile, streamed with KLayout"
 	@echo "tile-views       LEF abstract and SS, FF and TT Liberty models of the final tile"
@@ -41,6 +42,7 @@ help:
 	@echo "top-cts          clock tree with the tiles' and register files' taps, then repair in both modes"
 	@echo "top-route        global route with repair, then detailed route"
 	@echo "top-eco          timing repair on the routed top, with extracted parasitics"
+	@echo "top-vt           threshold-voltage recovery on the routed top"
 	@echo "top-final        fill, final checks, database, DEF, netlist and SPEF"
 	@echo "top-gds          GDS of the final top, with the tiles' GDS"
 	@echo "top-signoff      signoff's full run on the final top"
@@ -78,10 +80,11 @@ TILE_SDC := $(ROOT)/constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC := $(ROOT)/constraints/$(TILE)_shift.sdc
 TILE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TILE_SDC))
 # Every stage of both levels sources the first list. The clock tree, shift
-# hold and ECO stages of both levels share the other two.
+# hold, ECO and threshold-voltage stages of both levels share the others.
 TILE_COMMON := $(addprefix $(FLOW)/common/,platform.tcl rc.tcl checks.tcl stage.tcl)
 CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl)
 ECO_COMMON := $(addprefix $(FLOW)/common/,eco.tcl routing.tcl extract.tcl)
+VT_COMMON := $(addprefix $(FLOW)/common/,vt_recover.tcl vt_timing.tcl vt_shift_check.tcl shift_hold.tcl extract.tcl)
 TILE_VT := RVT LVT
 # DFFHQx4 has no scan twin. The platform overwrites this list unless it is
 # given on make's command line.
@@ -96,7 +99,7 @@ $(TILE_BUILD)/%: export FLOW_CORNERS := slow fast
 $(TILE_BUILD)/%: export FLOW_SIGNAL_LAYERS := M2-M5
 $(TILE_BUILD)/%: export FLOW_CLOCK_LAYERS := M4-M5
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds tile-views
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-vt tile-final tile-gds tile-views
 .PHONY: tile-picture tile-routed-picture tile-early tile-signoff ci-flow clean-tile
 
 tile: tile-views tile-gds
@@ -106,6 +109,7 @@ tile-place: $(TILE_BUILD)/place/$(TILE).odb
 tile-cts: $(TILE_BUILD)/cts/$(TILE).odb
 tile-route: $(TILE_BUILD)/route/$(TILE).odb
 tile-eco: $(TILE_BUILD)/eco/$(TILE).odb
+tile-vt: $(TILE_BUILD)/vt/$(TILE).odb
 tile-final: $(TILE_BUILD)/final/$(TILE).odb
 tile-gds: $(TILE_BUILD)/final/$(TILE).gds
 tile-views: $(TILE_BUILD)/views/$(TILE).lef
@@ -138,7 +142,10 @@ $(TILE_BUILD)/keys/route.key: $(TILE_BUILD)/keys/cts.key FORCE
 $(TILE_BUILD)/keys/eco.key: $(TILE_BUILD)/keys/route.key FORCE
 	$(call content_key,$< $(FLOW)/tile/eco.tcl $(TILE_COMMON) $(ECO_COMMON) $(TILE_SDC),$(THREADS))
 
-$(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/eco.key FORCE
+$(TILE_BUILD)/keys/vt.key: $(TILE_BUILD)/keys/eco.key FORCE
+	$(call content_key,$< $(VT_COMMON) $(TILE_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),$(THREADS))
+
+$(TILE_BUILD)/keys/final.key: $(TILE_BUILD)/keys/vt.key FORCE
 	$(call content_key,$< $(FLOW)/tile/finish.tcl $(TILE_COMMON) $(FLOW)/common/finish.tcl $(TILE_SDC),)
 
 $(TILE_BUILD)/keys/gds.key: $(TILE_BUILD)/keys/final.key FORCE
@@ -193,9 +200,15 @@ $(TILE_BUILD)/route/$(TILE).odb: $(TILE_BUILD)/keys/route.key | $(TILE_BUILD)/ct
 $(TILE_BUILD)/eco/$(TILE).odb: $(TILE_BUILD)/keys/eco.key | $(TILE_BUILD)/route/$(TILE).odb
 	$(call openroad_stage,$(FLOW)/tile/eco.tcl,$(TILE_BUILD)/route/$(TILE).odb)
 
+# tile threshold-voltage recovery on the routed database
+# Swaps keep every route, and both modes are checked after them.
+$(TILE_BUILD)/vt/$(TILE).odb: export STAGE_SHIFT_SDC := $(TILE_SHIFT_SDC)
+$(TILE_BUILD)/vt/$(TILE).odb: $(TILE_BUILD)/keys/vt.key | $(TILE_BUILD)/eco/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/common/vt_recover.tcl,$(TILE_BUILD)/eco/$(TILE).odb)
+
 # tile finish: fill, checks, database, DEF, netlist and SPEF
-$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/eco/$(TILE).odb
-	$(call openroad_stage,$(FLOW)/tile/finish.tcl,$(TILE_BUILD)/eco/$(TILE).odb)
+$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/vt/$(TILE).odb
+	$(call openroad_stage,$(FLOW)/tile/finish.tcl,$(TILE_BUILD)/vt/$(TILE).odb)
 
 # tile GDS
 # The platform's technology file gives the layer map. Cells stay instances of

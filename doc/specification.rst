@@ -937,6 +937,71 @@ level to at most 28% SLVT and at least 30% RVT cells, with setup and hold met
 at both corners.
 
 
+Threshold-voltage mix
+=====================
+
+Each level, the tile and the top, must hold at most 28% SLVT cells and at
+least 30% RVT cells. The shares count every standard cell of the level,
+clock-tree, tie and hold cells included, and leave out fill, decap, tap
+cells and macros.
+
+The recovery stage (``make tile-vt``, ``make top-vt``) runs on each level's
+routed database after the ECO stage, and the finish stage reads its
+database. It moves a cell to the same cell of a higher threshold (LVT to RVT,
+as SLVT is not used) where the timing allows, most leaky cells first. A pair
+of flavours has the same size, site, pins and routing obstructions and
+differs only in its implant layers, so a swap needs no new routing. The stage
+compares the LEF views of every pair before its first swap and refuses a
+pair that differs.
+
+The stage extracts the routed database itself and reads the constraints
+again once the parasitics are loaded, so that the port budgets count from
+the register at the mean clock arrival on these wires. A swap stays only
+where every path through the cell, and through the drivers of its inputs,
+keeps the margins below at both corners. A path that is already under a
+margin may not get worse. After the swaps, every endpoint is checked again in
+the functional and the shift mode, the latter in a session of its own with
+the shift constraints, and the swaps on a path that misses are undone.
+
+.. list-table:: Recovery margins
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Margin
+     - Reason
+   * - Setup at SS
+     - 5 ps
+     - The routes stay, so only the difference between the flow's timing and
+       sign-off's remains, 0.9 ps on the tile (run 010) and none on the
+       top (run 014). The ECO itself aims at 3 ps.
+   * - Hold at FF and SS
+     - 5 ps
+     - This also covers the 4 to 6 ps that flat timing can take from a
+       tile's hold.
+   * - Slew and capacitance
+     - no new violation
+     - Cells on a net that is already over a limit keep their threshold.
+
+Some cells keep their threshold whatever their slack. Clock-tree cells and the
+flops on the tree keep it, so that the clock latency and the port budgets
+counted from it stay as they are. Cells on a path through a tile's pins keep
+it, at the tile and at the top, because flat timing reads those paths worse
+than either level alone.
+
+You can check one level's mix and leakage at the typical corner with
+``scripts/vt_mix.tcl`` (``LEVEL``, ``DB``, and ``LIBERTY`` for leakage). It
+fails where the mix is missed. The whole core is reported by
+``tclsh scripts/vt_core.tcl`` from the tile and top databases before and after
+recovery (``TILE_BEFORE``, ``TILE_AFTER``, ``TOP_BEFORE``, ``TOP_AFTER``): the
+top, one tile for each tile instance and the ten register files. It reads
+each database with ``scripts/vt_mix.tcl`` in a session of its own, and
+``scripts/vt_mix.tcl`` refuses those four variables, so neither script can
+start itself again. The register files' leakage comes from their abstract
+Liberty and is an estimate. A figure that is missing is reported as missing
+and never counted as zero.
+
+
 Latency schedule and margins
 ============================
 

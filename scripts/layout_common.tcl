@@ -310,6 +310,14 @@ proc crowd {block} {
 proc self_test {script damages} {
   set wrong 0
   unset -nocomplain ::env(SELF_TEST)
+
+  # refuse to nest
+  # A child that still saw SELF_TEST would start children of its own without end.
+  if {[info exists ::env(SELF_TEST_CHILD)]} {
+    puts "self-test FAIL: a self-test child was asked to run the self-test"
+    exit 2
+  }
+  set ::env(SELF_TEST_CHILD) 1
   foreach damage [linsert $damages 0 none] {
     set ::env(DAMAGE) $damage
     set code 0

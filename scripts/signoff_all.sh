@@ -87,6 +87,9 @@ step tile-vt-mix "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb openroad -no_splash -exit scripts/vt_mix.tcl
 step top-vt-mix "top-build" - \
   env LEVEL=egcf_top DB=build/egcf_top/final/egcf_top.odb openroad -no_splash -exit scripts/vt_mix.tcl
+step core-vt-mix "tile-build top-build" "vt_core PASS" \
+  env TILE_BEFORE=build/egcf_tile/eco/egcf_tile.odb TILE_AFTER=build/egcf_tile/vt/egcf_tile.odb \
+  TOP_BEFORE=build/egcf_top/eco/egcf_top.odb TOP_AFTER=build/egcf_top/vt/egcf_top.odb tclsh scripts/vt_core.tcl
 
 # verdict
 elapsed=$(( $(date +%s) - started ))
