@@ -14,23 +14,35 @@ route_global $reports
 # repair with global-route parasitics
 # Setup repair keeps every buffer: removing one undoes the hold repair of the tree stage on the
 # input paths. The resizer routed each net that it changed again, which took minutes for every
-# buffer at the top, so the first route's parasitics are written out and read back as a SPEF,
-# the repairs work on those, and the top is routed again once the repairs are placed.
+# buffer at the top, so the route's parasitics are written out and read back as a SPEF, the
+# repairs work on those, and the top is routed again once the repairs are placed.
 # Slew keeps a fifth of the limit in hand: the first routed top, repaired to the limit here,
 # had 228 pins over it at SS once extracted.
+# Each new global route moves wires of the repaired paths: the repair met setup on the first
+# route of the 80 ps tile inputs and the route after it read -65 ps. So the repair runs again on
+# each new route, at most three times, while setup misses by 5 ps or hold by 2 ps, and setup
+# aims 10 ps above zero.
 # The estimator writes one file a corner, named with the corner.
-estimate_parasitics -global_routing -spef_file [file join $reports global_route.spef]
-foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner [file join $reports global_route_$corner.spef]
-}
-time_on_wires
-repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
-detailed_placement
-if {[catch {global_route -congestion_report_file [file join $reports congestion_repair.rpt] -verbose} message]} {
-  write_db [file join $reports global_route_failed.odb]
-  error "route: global route after repair left overflow ($message), see congestion_repair.rpt"
+foreach round {1 2 3 4} {
+  estimate_parasitics -global_routing -spef_file [file join $reports global_route.spef]
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner [file join $reports global_route_$corner.spef]
+  }
+  time_on_wires
+  set setup [sta::worst_slack -max -scene slow]
+  set hold [tcl::mathfunc::min {*}[lmap corner $::env(FLOW_CORNERS) {sta::worst_slack -min -scene $corner}]]
+  puts [format "route: round %d starts at setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
+  if {$round > 1 && (($setup >= -5.0 && $hold >= -2.0) || $round == 4)} {
+    break
+  }
+  repair_design -slew_margin 20
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
+  detailed_placement
+  if {[catch {global_route -congestion_report_file [file join $reports congestion_repair.rpt] -verbose} message]} {
+    write_db [file join $reports global_route_failed.odb]
+    error "route: global route after repair left overflow ($message), see congestion_repair.rpt"
+  }
 }
 report_global_route $reports
 
