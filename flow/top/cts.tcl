@@ -266,9 +266,11 @@ foreach regions [list $core_regions $ring_regions] {
 
 # tile insertion delay from its views
 # A tile's registers sit its mean clock arrival behind its clock pin, which the tile's views
-# give for each corner. The top sets them 15 ps (8 ps at FF) behind its own registers on purpose:
-# paths into the tiles are the tight ones, while paths out of them had 165 ps to spare.
-array set tile_lag {slow 15.0 fast 8.0}
+# give for each corner. The top sets them 40 ps (20 ps at FF) behind its own registers on
+# purpose: paths into the tiles are the tight ones, which at the tiles' 80 ps input limit still
+# missed setup by 22 ps after three rounds of repair at global route with a 15 ps lag, while
+# paths out of them kept 98 ps at SS and hold into them 30 ps at FF.
+array set tile_lag {slow 40.0 fast 20.0}
 foreach corner {slow fast} {
   set channel [open [file rootname $tile_lib($corner)].clock]
   if {![regexp {^core_clk ([0-9.]+)} [read $channel] -> arrival]} {
