@@ -8,7 +8,7 @@ SHELL := /bin/bash
 ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 BUILD := $(ROOT)/build
 FLOW := $(ROOT)/flow
-THREADS ?= 6
+THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := $(FLOW)

@@ -20,3 +20,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 016,egcf_top,place,51.3,0.0,-11.1,,,,25254,"trial, not in the flow"
 017,egcf_tile,final,11.9,0.0,-2.4,0,0,3726.1,25880,"trial, 8ce9e95 (input slews rejected by the sdc check)"
 018,egcf_tile,cts,,,,,,3720.6,25873,"stopped at route (out of memory), 858a6e3"
+019,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.8,26188,7a2751c
