@@ -238,7 +238,7 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its
-supply pins are the vertical M9 straps, 1.6 um wide, with ``VDD`` and
+supply pins are the vertical M9 straps, 2.0 um wide, with ``VDD`` and
 ``VSS`` alternating 4 um apart, so each net repeats every 8 um. The straps
 run nearly the full height of the outline.
 

@@ -162,7 +162,7 @@ is registered at the pin, and every output comes from a register.
    * - ``core_clk``
      - 1
      - in
-     - Core clock, delivered by the top tree ahead of the top's registers by the tile's own mean insertion (252 ps at SS and 136 ps at FF in run 010), less 15 ps at SS and 8 ps at FF. The tile's views give the insertion.
+     - Core clock, delivered by the top tree ahead of the top's registers by the tile's own mean insertion (250 ps at SS and 134 ps at FF in run 019), less 40 ps at SS and 20 ps at FF. The tile's views give the insertion.
    * - ``core_rst``
      - 1
      - in

@@ -442,15 +442,16 @@ Clocks
        synchronizers. Asynchronous to ``core_clk``.
 
 ``core_clk`` enters at the north edge next to the keep-out, where the PLL
-sits. Each tile's own tree has a mean insertion of 252 ps at SS (136 ps at
-FF, run 010). The tile's views give this mean for each corner in a
-``.clock`` file beside each model, and the top's tree reads it. From its next
-build on, the top sets the tile's registers 15 ps at SS (8 ps at FF) behind
-its own registers on purpose. The paths from the top into the tiles are the tight ones (-86 ps in
-the flat timing of run 014, where the tiles' registers came 7 to 50 ps ahead
-of the top's), while the paths out of the tiles kept 165 ps. The hold
-misses on the way in that the later clock brings are repaired on the top's
-side. The run 014 top was balanced to the same edge, without the lag. The
+sits. Each tile's own tree has a mean insertion of 250 ps at SS (134 ps at
+FF, run 019). The tile's views give this mean for each corner in a
+``.clock`` file beside each model, and the top's tree reads it. The top sets
+the tile's registers 40 ps at SS (20 ps at FF) behind its own registers on
+purpose. The paths from the top into the tiles are the tight ones, since
+they end at the tiles' 80 ps input limit. With a lag of 15 ps, paths into
+tiles 2 and 3 still missed setup by 22 ps after three rounds of repair at
+global route, while the paths out of the tiles kept 98 ps at SS and the hold
+into them 30 ps at FF, which pays for the longer lag. The hold misses on the
+way in that the later clock brings are repaired on the top's side. The
 first budget of 120 ps cannot be met: an RVT buffer
 stage costs 45 to 70 ps at SS and the tree needs four. The
 clock pins of the SRAMs are tapped about 60 ps ahead of their neighbouring
@@ -929,6 +930,25 @@ longest row bus, from the SRAM pairs to a south-level tile, is about 250 um.
 The SRAM figures rest on the kit's single abstract timing model of the macro
 and are estimates. Hold is checked at FF with 8 ps of uncertainty, and the
 SRAM inputs need hold buffers at every corner.
+
+The top must bring every data input of a tile within 80 ps of slew at each
+corner. The tile's timing models carry this limit as each input's
+``max_transition``, so that the top's repair buffers its long buses to the
+tiles during placement, in the channels and the spine. The models' setup and
+hold constraints are scalar, and a slower edge lengthens an input's setup and
+shortens its hold. Each model therefore takes its setup constraints from an
+80 ps edge and its hold constraints from an ideal edge, which bounds every
+slew up to the limit. At SS the tile's worst input setup slack is 18.5 ps at
+an ideal edge and -6.8 ps at 80 ps, so an input driven at the limit needs
+6.8 ps more than the 730 ps budget gives, which the top's timing sees
+through the model (run 019). Flat timing gives the exact figure.
+
+The port budgets count from a register that sits at the mean clock arrival.
+Every stage of the flow reads its constraints again once it has timed its
+wires, because the register is picked from the arrivals timed when the
+constraints are read. Read before any wire, the pick was a register 27 ps
+early, and the tile's shift-mode repair buffered 323 inputs that met their
+budget (run 018).
 
 Flops, the clock tree and hold buffers start on RVT cells, logic on LVT, and
 SLVT is used only where a path needs it, which is likely in the multiplies and
