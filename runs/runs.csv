@@ -21,3 +21,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 017,egcf_tile,final,11.9,0.0,-2.4,0,0,3726.1,25880,"trial, 8ce9e95 (input slews rejected by the sdc check)"
 018,egcf_tile,cts,,,,,,3720.6,25873,"stopped at route (out of memory), 858a6e3"
 019,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.8,26188,7a2751c
+020,egcf_top,route,-65.2,-851.9,-0.5,0,,,27831,"stopped at the route floor, 9c46a04"
+021,egcf_top,signoff,1.3,0.0,3.2,0,19,4192.6,28218,6103f8c

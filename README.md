@@ -12,50 +12,45 @@ crossing) in the ASAP7 PDK.
 
 ![routed top](runs/egcf_top_routed.png)
 
-The picture shows the routed top (run 014, M1 to M6): the eight tiles on
+The picture shows the routed top (run 021, M1 to M6): the eight tiles on
 the snake, the north level mirrored, the register files in mirrored pairs
 in the spine, and the PLL keep-out in the northeast corner.
 
 ## Status
 
-Both levels are routed, streamed to GDS and run through `signoff`. The tile
-passes at its own level (run 010). The top fails in two checks (run 014):
-static IR drop at the register files, and the slew of 73 pins at SS. Flat
-timing of the whole chip misses setup on eight paths into the tiles, whose
-inputs the top drives with slow edges. The RTL is frozen at commit 3d4ae64
-(see the specification). `signoff/pending` lists what is open. Among
-it is a fault of the configuration ring, which drops one or two shifts
-when a ring request opens just after a core reset ends
+Both levels are built by the committed flow from synthesis to GDS, with the
+ECO and threshold-voltage stages. The tile passes `signoff` on the
+116.64 x 58.32 um outline of the die-area goal (run 019, 57.08% used). The
+top, on the 385.92 x 275.66 um outline that follows from it (run 021),
+meets its own setup and hold and its static drop, and fails two checks:
+19 DRC markers where the register files' M7 straps end on the edge of an
+M8 strap, and the slew at the tiles' `scan_en` pins, whose net the repair
+after placement passes by. Flat timing of the whole chip meets setup and misses
+hold at FF by 2.0 ps on two paths into tile 7. The RTL is frozen at commit
+3d4ae64 (see the specification). `signoff/pending` lists what is open.
+Among it is a fault of the configuration ring, which drops one or two
+shifts when a ring request opens just after a core reset ends
 (`make release-requests`, design review A4). With the RTL frozen, its fix
 must come as an ECO.
 
-The committed scripts are ahead of these runs. The tile now has the
-116.64 x 58.32 um outline of the locked die-area goal and stitches its scan
-chains by clock region after the tree, which took its hold buffers from
-about 970 to 36 in trial run 017 (56.7% after route; with the BUFx2 input
-drivers of the committed constraints, run 018 still needed 323 in shift
-mode), and the top's tree
-takes the tile's clock arrival from the tile's views. Neither level has been
-built and signed off with them yet, so the figures below are those of runs
-010 and 014.
-
 | target (the specification's) | measured | where |
 |---|---|---|
-| core clock 891 ps, setup at SS with OCV | tile +2.7 ps, top +47.0 ps (signoff); flat -86.2 ps on 8 paths into the tiles (missed; a fix in the ECO failed, run 015) | runs 010, 014, 015 |
-| hold at FF and SS, both modes | tile +3.5 ps, top +4.2 ps (signoff); flat -4.1 ps on 3 top paths (missed) | runs 010, 014 |
+| core clock 891 ps, setup at SS with OCV | tile +3.1 ps, top +1.3 ps (signoff); flat +1.5 ps | runs 019, 021 |
+| hold at FF and SS, both modes | tile +6.3 ps (SS), +6.6 ps (FF); top +3.2 ps (FF), +20.9 ps (SS) (signoff); flat -2.0 ps on 2 paths into tile 7 (missed) | runs 019, 021 |
 | latency at most 100 cycles, the same for every crossing | 76 cycles, spread 0 | bench `workload`, signoff bench |
 | one frame per crossing (interval 28) | 28 | bench `workload` |
-| tile 25,000 cells (estimate) | 25,887 at synthesis, 26,821 routed | runs 001, 010 |
-| top 16,000 cells (estimate) | 19,577 at synthesis, 23,937 routed | run 014 |
-| tile utilization 58% | 57.5% placed, 59.94% routed (missed); 56.7% routed on the new outline (trial) | runs 004, 010, 017, `scripts/utilization.tcl` |
-| top 1.4:1, tiles 2:1, keep-out a quarter by a third | 379.44 x 271.03 um, tile 114.48 x 57.24 um, keep-out clear on M1 to M7 | run 007, `scripts/check_floorplan.tcl` |
-| Vt mix: SLVT at most 28%, RVT at least 30% | tile 62% RVT, top 82% RVT, no SLVT (routed) | runs 010, 014, `scripts/vt_mix.tcl` |
+| tile 25,000 cells (estimate) | 25,887 at synthesis, 26,188 routed | runs 001, 019 |
+| top 16,000 cells (estimate) | 28,236 routed, with the repeaters to the tiles' 80 ps inputs | run 021 |
+| tile utilization 58% | 57.08% routed | run 019, `scripts/utilization.tcl` |
+| die area goals: tile 6,870 um2, top 107,400 um2 | tile 6,802 um2, top 106,382 um2 | runs 019, 021 |
+| top 1.4:1, tiles 2:1, keep-out a quarter by a third | 385.92 x 275.66 um, tile 116.64 x 58.32 um, keep-out clear | run 021, `scripts/check_floorplan.tcl` |
+| Vt mix: SLVT at most 28%, RVT at least 30% | tile 95.4% RVT, top 97.7% RVT, no SLVT | runs 019, 021, `scripts/vt_mix.tcl` |
 | bench, coverage (90%), mutants | 11 runs pass; 100% lines and branches; mutants 29 of 30 and 19 of 20 (`make formal-mutants` proves the timer survivor equivalent and checks the ring survivor to a bounded depth) | signoff, `make ci` |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.28%; top 4.16% VDD, 4.04% VSS at the register files (missed) | runs 010, 014 |
-| slew, capacitance, fanout | tile pass; top 73 pins over 0.32 ns at SS (missed) | runs 010, 014 |
-| routing, DRC, LVS | both levels: no router violation, DRC and LVS pass | runs 010, 014 |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.36%; top 1.40% worst rail (pass) | runs 019, 021 |
+| slew, capacitance, fanout | tile pass; top 4 pins over at SS, all tile `scan_en` inputs (missed) | runs 019, 021 |
+| routing, DRC, LVS | both levels: no router violation, LVS pass; tile DRC pass; top DRC 19 markers of V7.AUX.1 where register-file M7 straps end on the edge of an M8 strap (missed) | runs 019, 021 |
 | scan shift through every chain | tile 2 chains, top 20 chains pass on the final netlists | `scripts/scan_shift_sim.sh` |
-| sign-off at each level | tile SIGNOFF PASS; top SIGNOFF FAIL (ir, electrical) | `runs/egcf_tile_signoff.txt`, `runs/egcf_top_signoff.txt` |
+| sign-off at each level | tile SIGNOFF PASS; top SIGNOFF FAIL (drc, and the pending ir rows that now pass), electrical open | `runs/egcf_tile_signoff.txt`, `runs/egcf_top_signoff.txt` |
 
 Figures come from the commits that carry the run records under `runs/`; a
 figure from an ideal-clock placement is an estimate of the routed result.
