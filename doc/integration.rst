@@ -124,15 +124,16 @@ crossing between them lies inside the block.
 
 The insertion delay from the ``core_clk`` pin to the block's registers is
 large. The top's tree delivers each tile's clock pin ahead of the top's
-registers by the tile's own insertion, so that the registers of both levels
-see the same edge, and the top's registers therefore sit that much further
-from the pin. Both Liberty models carry the insertion. Their ``core_clk``
+registers by the tile's own insertion less 40 ps at SS (20 ps at FF), so
+that the tiles' registers see the edge a little after the top's, which the
+paths into the tiles need. The top's registers therefore sit nearly that
+much further from the pin. Both Liberty models carry the insertion. Their ``core_clk``
 pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
 give the earliest and latest arrival at a register, and every setup, hold
 and clock-to-output arc of a port is measured from the clock pin, so it
 includes the insertion. You add no clock latency for the block. The clock
 figures at the boundary are listed below. The arrivals come from the flat
-timing of run 014, with the extracted parasitics of both levels.
+timing of run 021, with the extracted parasitics of both levels.
 
 ===================================================  ==========================
 Figure                                               Value
@@ -140,9 +141,9 @@ Figure                                               Value
 ``core_clk`` period                                  891 ps (10 ns in shift)
 ``ring_clk`` period                                  10 ns
 Setup / hold uncertainty                             27 / 8 ps
-Tile insertion, clock pin to registers, SS / FF      252 / 136 ps
-Top's registers, mean arrival from the pin, SS / FF  566 / 335 ps (run 014)
-Tiles' registers, mean arrival by tile, SS           516 to 559 ps (run 014)
+Tile insertion, clock pin to registers, SS / FF      250 / 134 ps (run 019)
+Top's registers, mean arrival from the pin, SS / FF  529 / 318 ps (run 021)
+Tiles' registers, mean arrival by tile, SS           553 to 620 ps (run 021)
 ===================================================  ==========================
 
 The block's sign-off assumes a ``BUFx2_ASAP7_75t_R`` driving every input,
