@@ -1021,6 +1021,39 @@ start itself again. The register files' leakage comes from their abstract
 Liberty and is an estimate. A figure that is missing is reported as missing
 and never counted as zero.
 
+.. list-table:: Threshold-voltage mix and typical leakage, tile run 019 and top run 021
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Part
+     - RVT before
+     - RVT after
+     - Leakage before (uW)
+     - Leakage after (uW)
+   * - Tile (26,188 cells)
+     - 60.2%
+     - 95.4%
+     - 12.12
+     - 4.58
+   * - Top (28,218 cells)
+     - 83.0%
+     - 97.7%
+     - 7.40
+     - 4.24
+   * - Core cells (top and eight tiles)
+     - 62.9%
+     - 95.7%
+     - 104.36
+     - 40.87
+   * - Core with the ten register files
+     -
+     -
+     - 1,393.4
+     - 1,329.9
+
+No level uses SLVT. Each register file counts at 128.9 uW from its abstract
+Liberty.
+
 
 Latency schedule and margins
 ============================
