@@ -75,8 +75,11 @@ At that place a register file's M7 ``VDD`` strap ends at y = 187.028 um and
 the M8 ``VDD`` strap starts at 187.000 um, so the grid puts a 32 nm tall
 ``via7_8`` on the 28 nm overlap, 4 nm of it outside M8. The register-file
 straps must end clear of the M8 strap or cross it whole; this was not run.
-The other two seeds that the closure asks of the DRC group were not run
-either. Setup +1.3 ps at SS, hold +3.2 ps at FF and +20.9 ps at SS, clock
+The DRC group ran twice more on the same final database
+(``--only drc --seed 2`` and ``--seed 3``), each on 219 of the die's 1,092
+windows: both found only V7.AUX.1, 12 and 21 markers, again at
+(138.63, 187.00) um and its neighbours. The report names the windows'
+count, not which windows were drawn, so the lists were not compared. Setup +1.3 ps at SS, hold +3.2 ps at FF and +20.9 ps at SS, clock
 latency 529 ps and skew 50 ps at SS, power 125.9 mW (the register files
 counted at 7.98 mW each), LVS clean, and 0 router violations.
 
