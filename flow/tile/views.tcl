@@ -81,6 +81,18 @@ set limit_lines [read_lines $limit_lib]
 if {[llength $ideal_lines] != [llength $limit_lines]} {
   error "views: the models at the ideal edge and at the limit differ in shape"
 }
+# pins that carry a setup or hold constraint
+# An input without one (scan_en, held by case analysis in both modes) gets no limit, since the
+# limit bounds the constraints.
+set constrained {}
+set pin ""
+foreach line $ideal_lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {timing_type : (setup|hold)_} $line] && $pin ni $constrained} {
+    lappend constrained $pin
+  }
+}
 set output {}
 set group {}
 set depth 0
@@ -108,20 +120,22 @@ foreach line $ideal_lines other $limit_lines {
   lappend output $line
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
     set pin $name
-  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $input_names} {
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $input_names
+      && $pin in $constrained} {
     lappend output "${indent}max_transition : $input_slew_limit;"
     incr pins
     set pin ""
   }
 }
-if {$pins != [llength $inputs]} {
-  error "views: max_transition written on $pins pins, the tile has [llength $inputs] data inputs"
+set expected [llength [lmap name $input_names {expr {$name in $constrained ? $name : [continue]}}]]
+if {$pins != $expected} {
+  error "views: max_transition written on $pins pins, the tile has $expected constrained data inputs"
 }
 set channel [open $::env(VIEW_LIB) w]
 puts -nonewline $channel [join $output \n]
 close $channel
 file delete $limit_lib
-puts "views: $setups setup constraints at $input_slew_limit ps, max_transition $input_slew_limit on $pins data inputs"
+puts "views: $setups setup constraints at $input_slew_limit ps, max_transition $input_slew_limit on $pins of [llength $inputs] data inputs"
 
 # layout abstract
 if {[info exists ::env(VIEW_LEF)]} {

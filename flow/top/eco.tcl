@@ -19,6 +19,13 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef
 }
 time_on_wires
+
+# hold into the tiles with the models' error in hand
+# The tile's FF model read 5.2 ps more hold than the flat netlist on the worst paths into tile 7
+# (run 021: +3.2 ps here, -2.0 ps flat), so the repair sees 6 ps more hold uncertainty at the
+# tiles' clock pins. Only this session adds it; the constraints stay as they are.
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == egcf_tile"] -filter "name == core_clk"]
+set_clock_uncertainty -hold 14 $tile_clock_pins
 set before [note_before_repair $reports]
 
 # repair

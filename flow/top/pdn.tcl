@@ -77,6 +77,43 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
+# remove the M7 to M8 vias that stand on a sliver
+# A register file's M7 strap can end 28 nm inside an M8 strap, and pdngen then puts a via7_8 on
+# that overlap, partly outside M8 (V7.AUX.1 in run 021). The strap's other vias carry its current.
+proc enclosed {box wires} {
+  foreach wire $wires {
+    if {[$box xMin] >= [$wire xMin] && [$box xMax] <= [$wire xMax]
+        && [$box yMin] >= [$wire yMin] && [$box yMax] <= [$wire yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach net_name {VDD VSS} {
+  set straps [dict create M7 {} M8 {}]
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getBlockVia] ne "NULL" ? [[$wire getBlockVia] getName] : [[$wire getTechVia] getName]}]
+        if {[string match via7_8* $via]} {
+          lappend vias $wire
+        }
+      } elseif {[dict exists $straps [[$wire getTechLayer] getName]]} {
+        dict lappend straps [[$wire getTechLayer] getName] $wire
+      }
+    }
+  }
+  set removed 0
+  foreach via $vias {
+    if {![enclosed $via [dict get $straps M7]] || ![enclosed $via [dict get $straps M8]]} {
+      odb::dbSBox_destroy $via
+      incr removed
+    }
+  }
+  puts "pdn: $removed $net_name vias from M7 to M8 removed from slivers"
+}
+
 # check every supply pin and both nets
 check_supplies
 foreach net {VDD VSS} {
