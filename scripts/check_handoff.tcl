@@ -3,7 +3,7 @@
 set views [file normalize $::env(CHECK_VIEWS)]
 set design $::env(CHECK_DESIGN)
 set source $::env(CHECK_SOURCE)
-set checked [list $design.v $design.lef ${design}_ss.lib ${design}_ff.lib]
+set checked [list $design.v $design.lef ${design}_ss.lib ${design}_tt.lib ${design}_ff.lib ${design}_vt.rpt]
 
 # doctor copies of the views, and expect the check to fail on each
 # Every case changes one file of a copy. The clean copy must pass first.
@@ -20,6 +20,8 @@ if {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) eq "1"} {
   set cases [list \
     [list clean {} {} {} {}] \
     [list corner_trap ${design}_ff.lib {library\s*\(\s*\S+_ss\s*\)} "library (${design}_ff)" clock-to-output] \
+    [list typical_trap ${design}_tt.lib {library\s*\(\s*\S+_ss\s*\)} "library (${design}_tt)" clock-to-output] \
+    [list vt_report ${design}_vt.rpt {vt_core PASS: core} {vt_core FAIL: core} threshold-voltage] \
     [list direction $design.lef {PIN tob_valid\n    DIRECTION OUTPUT} "PIN tob_valid\n    DIRECTION INPUT" direction] \
     [list size $design.lef {SIZE ([0-9.]+) BY} $shrunk size] \
     [list keepout $design.lef {  OBS\n} $intruder keep-out] \
@@ -35,8 +37,8 @@ if {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) eq "1"} {
       file copy [file join $views $view] $copy
     }
 
-    # the corner trap copies the slow model over the fast one
-    if {$name eq "corner_trap"} {
+    # the corner traps copy the slow model over the fast or the typical one
+    if {$name in {corner_trap typical_trap}} {
       file copy -force [file join $views ${design}_ss.lib] [file join $copy $file]
     }
     if {$file ne ""} {
@@ -237,10 +239,23 @@ if {$keepout eq ""} {
   puts "check: no LEF shape enters the keep-out on [llength $keepout_layers] layers"
 }
 
+# read the threshold-voltage report
+# It is the output of scripts/vt_core.tcl for the whole core, which ends on its verdict.
+set channel [open [file join $views ${design}_vt.rpt]]
+set vt_report [read $channel]
+close $channel
+if {![regexp -line {^vt_core PASS: core$} $vt_report]} {
+  fail "the threshold-voltage report ${design}_vt.rpt does not end on vt_core PASS"
+} elseif {![regexp -line {^\s*core cells\s+after\s+(\d+)} $vt_report -> core_cells]} {
+  fail "the threshold-voltage report ${design}_vt.rpt has no core cell count after the Vt stage"
+} else {
+  puts "check: threshold-voltage report passes, $core_cells core cells after the Vt stage"
+}
+
 # read the timing models, one corner each
-define_corners ss ff
+define_corners ss tt ff
 set libraries [dict create]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   set before [lmap library [get_libs -quiet *] {get_name $library}]
   read_liberty -corner $corner [file join $views ${design}_$corner.lib]
   foreach library [get_libs -quiet *] {
@@ -249,11 +264,11 @@ foreach corner {ss ff} {
     }
   }
 }
-puts "check: both Liberty files read, libraries [join [dict values $libraries]]"
+puts "check: three Liberty files read, libraries [join [dict values $libraries]]"
 
 # compare each model's pins with the netlist's ports
 set clocks {}
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   set cell [[sta::find_liberty [dict get $libraries $corner]] find_liberty_cell $design]
   if {$cell eq "NULL"} {
     fail "${design}_$corner.lib has no cell $design"
@@ -342,9 +357,9 @@ set_propagated_clock [all_clocks]
 
 # measure clock-to-output at each corner
 # With several corners loaded when a model is written, the fast one gets the slow corner's
-# clock-to-output, so every output must be slower at SS than at FF.
+# clock-to-output, so every output must be slower at SS than at TT, and at TT than at FF.
 set arrivals [dict create]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   foreach side {max min} {
     set ends [find_timing_paths -to [all_outputs] -unconstrained -path_delay $side -scenes $corner \
       -group_path_count 10000 -endpoint_path_count 1]
@@ -356,33 +371,35 @@ foreach corner {ss ff} {
 }
 set timed 0
 set inverted 0
-set worst [dict create ss 0.0 ff 0.0]
+set worst [dict create ss 0.0 tt 0.0 ff 0.0]
 dict for {pin corners} $arrivals {
-  if {![dict exists $corners ss max] || ![dict exists $corners ff max]} {
+  if {![dict exists $corners ss max] || ![dict exists $corners tt max] || ![dict exists $corners ff max]} {
     continue
   }
   incr timed
   foreach side {max min} {
     set slow [dict get $corners ss $side]
+    set typical [dict get $corners tt $side]
     set fast [dict get $corners ff $side]
-    if {$slow <= $fast} {
+    if {$slow <= $typical || $typical <= $fast} {
       if {$inverted < 5} {
-        fail [format "clock-to-output of %s (%s) is %.1f ps at SS and %.1f ps at FF" $pin $side $slow $fast]
+        fail [format "clock-to-output of %s (%s) is %.1f ps at SS, %.1f ps at TT and %.1f ps at FF" \
+          $pin $side $slow $typical $fast]
       }
       incr inverted
     }
   }
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     dict set worst $corner [expr {max([dict get $worst $corner], [dict get $corners $corner max])}]
   }
 }
 if {$timed == 0} {
   fail "no output of the models has a clock-to-output arc"
 } elseif {$inverted > 0} {
-  fail "clock-to-output: $inverted of [expr {2 * $timed}] arcs are not slower at SS than at FF"
+  fail "clock-to-output: $inverted of [expr {2 * $timed}] arcs are not slower at SS than at TT and at TT than at FF"
 } else {
-  puts [format "check: clock-to-output of %d outputs is slower at SS, longest %.1f ps at SS and %.1f ps at FF" \
-    $timed [dict get $worst ss] [dict get $worst ff]]
+  puts [format "check: clock-to-output of %d outputs orders SS > TT > FF, longest %.1f ps at SS, %.1f ps at TT, %.1f ps at FF" \
+    $timed [dict get $worst ss] [dict get $worst tt] [dict get $worst ff]]
 }
 foreach name {tob_valid ring_dout} {
   if {[dict exists $arrivals $name ss max] && [dict exists $arrivals $name ff max]} {

@@ -71,6 +71,9 @@ step top-build "tile-build" - make --no-print-directory THREADS="$threads" top-g
 step top-signoff "top-build" "SIGNOFF PASS" \
   signoff run signoff/egcf_top.toml -j "$threads" --out build/signoff/egcf_top_full
 
+# the top's hand-off views and their check
+step top-handoff "top-build" "check: hand-off views agree" make --no-print-directory THREADS="$threads" top-handoff
+
 # own checks on the final databases
 step tile-utilization "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb UTIL_MAX=58.0 \

@@ -29,11 +29,13 @@ set_clock_uncertainty -hold 14 $tile_clock_pins
 set before [note_before_repair $reports]
 
 # repair
+# Slew keeps the route stage's 20% margin, since every signal net is routed again below: without
+# it, run 021's scan enable repeaters read up to 0.345 ns at sign-off against the 0.32 ns limit.
 # Setup keeps every buffer, since the hold buffers on the inputs are what
 # holds their narrow window, and aims 3 ps above zero for the new routes.
 # Hold keeps the flow's 5 ps where setup allows. The repairs work on the
 # extracted parasitics alone, and the top is routed again afterwards.
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
 legalize_new_cells $before

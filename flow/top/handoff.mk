@@ -9,9 +9,13 @@ HANDOFF_SPEF ?= $(TOP_BUILD)/final/$(TOP).spef
 HANDOFF_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
 HANDOFF_GDS ?= $(TOP_BUILD)/final/$(TOP).gds
 HANDOFF_CLOCK_TREE ?= built
-HANDOFF_INPUTS = $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
-HANDOFF_SCRIPTS := $(FLOW)/top/handoff.tcl $(FLOW)/top/handoff_abstract.tcl
+# The threshold-voltage report reads each level before and after its Vt stage.
+HANDOFF_VT_INPUTS ?= $(TILE_BUILD)/eco/$(TILE).odb $(TILE_BUILD)/vt/$(TILE).odb \
+  $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/vt/$(TOP).odb
+HANDOFF_INPUTS = $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_VT_INPUTS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc _vt.rpt)
+HANDOFF_SCRIPTS := $(FLOW)/top/handoff.tcl $(FLOW)/top/handoff_abstract.tcl $(ROOT)/scripts/vt_core.tcl \
+  $(ROOT)/scripts/vt_mix.tcl
 HANDOFF_CHECK := $(ROOT)/scripts/check_handoff.tcl
 
 # settings every hand-off session reads
@@ -27,6 +31,7 @@ $(HANDOFF_DIR)/%: export FLOW_CLOCK_LAYERS := M4-M7
 $(HANDOFF_DIR)/%: export TOP_TILE_LEF = $(TOP_TILE_VIEWS)/$(TILE).lef
 $(HANDOFF_DIR)/%: export TOP_TILE_LIB_SLOW = $(TOP_TILE_VIEWS)/$(TILE)_ss.lib
 $(HANDOFF_DIR)/%: export TOP_TILE_LIB_FAST = $(TOP_TILE_VIEWS)/$(TILE)_ff.lib
+$(HANDOFF_DIR)/%: export TOP_TILE_LIB_TYPICAL = $(TOP_TILE_VIEWS)/$(TILE)_tt.lib
 
 .PHONY: top-handoff top-handoff-self-test
 
@@ -45,8 +50,13 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/keys/handoff.key
 	  $(OPENROAD) $(FLOW)/top/handoff.tcl 2>&1 | tee handoff_layout.log
 	cd $(HANDOFF_DIR) && FLOW_CORNERS=slow VIEW_LIBRARY=$(TOP)_ss VIEW_LIB=$(HANDOFF_DIR)/$(TOP)_ss.lib \
 	  $(OPENROAD) $(FLOW)/top/handoff.tcl 2>&1 | tee handoff_ss.log
+	cd $(HANDOFF_DIR) && FLOW_CORNERS=typical VIEW_LIBRARY=$(TOP)_tt VIEW_LIB=$(HANDOFF_DIR)/$(TOP)_tt.lib \
+	  $(OPENROAD) $(FLOW)/top/handoff.tcl 2>&1 | tee handoff_tt.log
 	cd $(HANDOFF_DIR) && FLOW_CORNERS=fast VIEW_LIBRARY=$(TOP)_ff VIEW_LIB=$(HANDOFF_DIR)/$(TOP)_ff.lib \
 	  $(OPENROAD) $(FLOW)/top/handoff.tcl 2>&1 | tee handoff_ff.log
+	cd $(HANDOFF_DIR) && TILE_BEFORE=$(word 1,$(HANDOFF_VT_INPUTS)) TILE_AFTER=$(word 2,$(HANDOFF_VT_INPUTS)) \
+	  TOP_BEFORE=$(word 3,$(HANDOFF_VT_INPUTS)) TOP_AFTER=$(word 4,$(HANDOFF_VT_INPUTS)) \
+	  tclsh $(ROOT)/scripts/vt_core.tcl > $(TOP)_vt.rpt.partial && mv $(TOP)_vt.rpt.partial $(TOP)_vt.rpt
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP).v
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(TOP).spef
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds

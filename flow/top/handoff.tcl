@@ -2,6 +2,12 @@
 
 source [file join $::env(FLOW_DIR) top top_stage.tcl]
 
+# the tiles' typical model, which only the hand-off reads
+# The register files' typical view keeps the constraints' derate in the typical model too.
+if {[info exists ::env(TOP_TILE_LIB_TYPICAL)]} {
+  set tile_lib(typical) $::env(TOP_TILE_LIB_TYPICAL)
+}
+
 # leave out the port drivers in a timing model
 # write_timing_model counts a driving cell into every arc, and the chip adds its own driver on
 # top, so the SDC's set_driving_cell is skipped. With several corners loaded every model gets the

@@ -70,9 +70,9 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 | `make tile-views` | the tile's LEF and its SS and FF Liberty models, from the final tile |
 | `make top-gds`, `make top-signoff` | the top through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
 | `make tile-vt`, `make top-vt` | a level's swap from LVT to RVT on the routed database, with setup and hold rechecked in both modes |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check (utilization, floorplan, four-state and scan-shift simulation, flat timing, Vt mix); prints what passed and fails if anything did not |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check (utilization, floorplan, four-state and scan-shift simulation, flat timing, Vt mix) and the top's hand-off views; prints what passed and fails if anything did not |
 | `make flat-timing` | the top linked with the eight tiles' netlists and SPEFs, in `sta`, per corner and mode |
-| `make top-handoff` | the top's hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| `make top-handoff` | the top's hand-off views for chip integration: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC and the whole core's threshold-voltage and leakage report, read by `scripts/check_handoff.tcl` |
 | `signoff run signoff/egcf_top.toml` | the sign-off of a level (also `egcf_tile`) |
 | `make formal-mutants` | proves the crossing timer's surviving mutant equivalent (eqy) and checks the configuration ring's to a bounded depth (sby), each beside a control that must fail; about 10 minutes on 2 cores |
 | `make release-requests` | the bench's `release_requests` run: ring requests that open just after a core reset ends. It fails on the frozen RTL, stands in `signoff/pending` and is not part of `make ci` |
