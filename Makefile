@@ -47,7 +47,7 @@ help:
 	@echo "top-gds          GDS of the final top, with the tiles' GDS"
 	@echo "top-signoff      signoff's full run on the final top"
 	@echo "signoff          both levels from a clean checkout to GDS, their sign-off and every own check"
-	@echo "top-handoff      hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC"
+	@echo "top-handoff      hand-off views of the top: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC, Vt report"
 	@echo "flat-timing      timing of the top with the eight tiles' netlists and SPEFs, per corner and mode"
 	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
 	@echo "release-requests bench run of ring requests that open just after a core reset ends (fails on the frozen RTL)"
