@@ -17,9 +17,10 @@ Hand-off views
 The views are not kept in the repository. Build the top through its GDS
 with ``make top-gds``, then run ``make top-handoff``, which writes the files
 below to ``build/egcf_top/handoff/``. It checks them against each other and
-against the database (ports, outline, keep-out, clock-to-output at both
-corners), and writes ``manifest.txt`` with the size and SHA-256 of every
-view only when that check passes. The README gives the sign-off status of
+against the database (ports, outline, keep-out, clock-to-output ordered
+from SS through TT to FF, and the Vt report's verdict), and writes
+``manifest.txt`` with the size and SHA-256 of every view only when that
+check passes. The README gives the sign-off status of
 the run that the views come from.
 
 ==========================================  ==============================================
@@ -27,10 +28,12 @@ File                                        Contents
 ==========================================  ==============================================
 ``egcf_top.gds``                            layout with the tiles and every standard cell
 ``egcf_top.lef``                            abstract with pins, supply pins, obstructions
-``egcf_top_ss.lib``, ``egcf_top_ff.lib``    timing models, one corner each, no input driver
+``egcf_top_{ss,tt,ff}.lib``                 timing models, one corner each, no input driver
 ``egcf_top.v``                              netlist, tiles and register files as cells
 ``egcf_top.spef``                           extracted parasitics of the top
 ``egcf_top.sdc``                            functional constraints as the block reads them
+``egcf_top_vt.rpt``                         threshold-voltage mix and typical leakage of the
+                                            whole core, before and after the Vt stage
 ==========================================  ==============================================
 
 The ten register files are empty cells named ``fakeregfile_64x64`` in the

@@ -943,6 +943,12 @@ an ideal edge and -6.8 ps at 80 ps, so an input driven at the limit needs
 6.8 ps more than the 730 ps budget gives, which the top's timing sees
 through the model (run 019). Flat timing gives the exact figure.
 
+The limit stands only on inputs that carry a setup or hold constraint, which
+are 325 of the tile's 326 data inputs. ``scan_en`` has none, since both modes
+hold it by case analysis, so no figure of the tile depends on its edge, and
+its pin keeps the cells' own limit of 320 ps. The top's ``scan_en`` tree
+meets that limit like any other net.
+
 The port budgets count from a register that sits at the mean clock arrival.
 Every stage of the flow reads its constraints again once it has timed its
 wires, because the register is picked from the arrivals timed when the

@@ -11,6 +11,11 @@ set reports $::env(STAGE_REPORTS)
 # They come from a session of their own (extract.tcl), since extraction drops the router's
 # patches from the database, which this stage saves unchanged unless the repair needs more than
 # swaps of flavour.
+# Every net first gets a placement estimate, which the SPEF then replaces (run 023: the same
+# slack with and without it). A net that the repair makes or changes keeps an estimate; without
+# one it was timed with no wire (EST-0027), and run 023's first ECO added a BUFx2 on a 40 fF
+# wire into tile 3 that read -42 ps once routed.
+estimate_parasitics -placement
 set spef [file join $reports routed.spef]
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [file join $common_dir extract.tcl] \
@@ -29,13 +34,17 @@ set_clock_uncertainty -hold 14 $tile_clock_pins
 set before [note_before_repair $reports]
 
 # repair
-# Slew keeps the route stage's 20% margin, since every signal net is routed again below: without
-# it, run 021's scan enable repeaters read up to 0.345 ns at sign-off against the 0.32 ns limit.
+# Slew keeps the route stage's 20% margin, since every signal net is routed again below. The
+# case analysis keeps repair off the scan enable's net, as after placement, so it is lifted for
+# this step: run 021's scan enable repeaters read up to 0.345 ns at sign-off against 0.32 ns.
 # Setup keeps every buffer, since the hold buffers on the inputs are what
 # holds their narrow window, and aims 3 ps above zero for the new routes.
 # Hold keeps the flow's 5 ps where setup allows. The repairs work on the
-# extracted parasitics alone, and the top is routed again afterwards.
+# extracted parasitics, with estimates on the nets they make, and the top is
+# routed again afterwards.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
 legalize_new_cells $before
