@@ -451,7 +451,12 @@ they end at the tiles' 80 ps input limit. With a lag of 15 ps, paths into
 tiles 2 and 3 still missed setup by 22 ps after three rounds of repair at
 global route, while the paths out of the tiles kept 98 ps at SS and the hold
 into them 30 ps at FF, which pays for the longer lag. The hold misses on the
-way in that the later clock brings are repaired on the top's side. The
+way in that the later clock brings are repaired on the top's side. The top's
+ECO repairs them with 14 ps of hold uncertainty at the tiles' clock pins
+instead of 8, because the tile's FF model read 5.2 ps more hold than flat
+timing on the worst path into tile 7 (run 021: +3.2 ps at the top, -2.0 ps
+flat). Only the ECO's session adds it; the constraints, sign-off and flat
+timing keep 8 ps. The
 first budget of 120 ps cannot be met: an RVT buffer
 stage costs 45 to 70 ps at SS and the tree needs four. The
 clock pins of the SRAMs are tapped about 60 ps ahead of their neighbouring
@@ -827,6 +832,15 @@ its M6 straps are its supply pins. The top uses the same layers in the spine
 and the channels, and adds M7, M8 and M9 over the whole die. M8 and M9 cross
 the keep-out. The chip's bumps are modelled as source points on M9 on a 40 um
 pitch for each rail.
+
+Over each pair of register files in the spine the top adds M5, M6 and M7
+straps, tied to the register files' supply pins and fed from the M8 and M9
+grid, which brought the worst rail from 4.16% (run 014) to 1.40% (run 021).
+Where a register file's M7 strap ends 28 nm inside an M8 strap, the grid
+generator puts a via from M7 to M8 on that sliver, partly outside M8, which
+breaks V7.AUX.1 (19 markers in run 021). ``flow/top/pdn.tcl`` therefore
+removes every M7 to M8 via that no M7 strap and M8 strap both enclose; the
+strap keeps its vias where it crosses an M8 strap whole.
 
 Power is about 100 mW at the typical corner, which is an estimate. Over the
 die less the keep-out (0.083 mm\ :sup:`2`) that is about 1.2 W/mm\

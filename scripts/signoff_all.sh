@@ -92,7 +92,7 @@ step top-vt-mix "top-build" - \
   env LEVEL=egcf_top DB=build/egcf_top/final/egcf_top.odb openroad -no_splash -exit scripts/vt_mix.tcl
 step core-vt-mix "tile-build top-build" "vt_core PASS" \
   env TILE_BEFORE=build/egcf_tile/eco/egcf_tile.odb TILE_AFTER=build/egcf_tile/vt/egcf_tile.odb \
-  TOP_BEFORE=build/egcf_top/eco/egcf_top.odb TOP_AFTER=build/egcf_top/vt/egcf_top.odb tclsh scripts/vt_core.tcl
+  TOP_BEFORE=build/egcf_top/swap/egcf_top.odb TOP_AFTER=build/egcf_top/vt/egcf_top.odb tclsh scripts/vt_core.tcl
 
 # verdict
 elapsed=$(( $(date +%s) - started ))

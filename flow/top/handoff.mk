@@ -11,7 +11,7 @@ HANDOFF_GDS ?= $(TOP_BUILD)/final/$(TOP).gds
 HANDOFF_CLOCK_TREE ?= built
 # The threshold-voltage report reads each level before and after its Vt stage.
 HANDOFF_VT_INPUTS ?= $(TILE_BUILD)/eco/$(TILE).odb $(TILE_BUILD)/vt/$(TILE).odb \
-  $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/vt/$(TOP).odb
+  $(TOP_BUILD)/swap/$(TOP).odb $(TOP_BUILD)/vt/$(TOP).odb
 HANDOFF_INPUTS = $(HANDOFF_SOURCE) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_VT_INPUTS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc _vt.rpt)
 HANDOFF_SCRIPTS := $(FLOW)/top/handoff.tcl $(FLOW)/top/handoff_abstract.tcl $(ROOT)/scripts/vt_core.tcl \

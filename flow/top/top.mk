@@ -105,12 +105,13 @@ clean-top:
 
 TOP_SHIFT_SDC := $(ROOT)/constraints/$(TOP)_shift.sdc
 
-.PHONY: top-cts top-route top-eco top-vt top-final top-gds top-routed-picture top-signoff top
+.PHONY: top-cts top-route top-eco top-swap top-vt top-final top-gds top-routed-picture top-signoff top
 
 top: top-gds
 top-cts: $(TOP_BUILD)/cts/$(TOP).odb
 top-route: $(TOP_BUILD)/route/$(TOP).odb
 top-eco: $(TOP_BUILD)/eco/$(TOP).odb
+top-swap: $(TOP_BUILD)/swap/$(TOP).odb
 top-vt: $(TOP_BUILD)/vt/$(TOP).odb
 top-final: $(TOP_BUILD)/final/$(TOP).odb
 top-gds: $(TOP_BUILD)/final/$(TOP).gds
@@ -126,7 +127,10 @@ $(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/cts.key FORCE
 $(TOP_BUILD)/keys/eco.key: $(TOP_BUILD)/keys/route.key FORCE
 	$(call content_key,$< $(FLOW)/top/eco.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_ROUTE_THREADS))
 
-$(TOP_BUILD)/keys/vt.key: $(TOP_BUILD)/keys/eco.key FORCE
+$(TOP_BUILD)/keys/swap.key: $(TOP_BUILD)/keys/eco.key FORCE
+	$(call content_key,$< $(FLOW)/top/setup_swap.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_VT_THREADS))
+
+$(TOP_BUILD)/keys/vt.key: $(TOP_BUILD)/keys/swap.key FORCE
 	$(call content_key,$< $(VT_COMMON) $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_SHIFT_SDC),$(TOP_VT_THREADS))
 
 $(TOP_BUILD)/keys/final.key: $(TOP_BUILD)/keys/vt.key FORCE
@@ -139,7 +143,7 @@ $(TOP_BUILD)/keys/gds.key: $(TOP_BUILD)/keys/final.key FORCE
 # The tree and the functional repair come first, then hold repair with the shift constraints.
 $(TOP_BUILD)/cts/$(TOP)_tree.odb $(TOP_BUILD)/cts/$(TOP).odb: override THREADS := $(TOP_PLACE_THREADS)
 $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/final/$(TOP).odb: override THREADS := $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/vt/$(TOP).odb: override THREADS := $(TOP_VT_THREADS)
+$(TOP_BUILD)/vt/$(TOP).odb $(TOP_BUILD)/swap/$(TOP).odb: override THREADS := $(TOP_VT_THREADS)
 $(TOP_BUILD)/cts/$(TOP)_tree.odb: $(TOP_BUILD)/keys/cts.key | $(TOP_BUILD)/place/$(TOP).odb
 	$(call openroad_stage,$(FLOW)/top/cts.tcl,$(TOP_BUILD)/place/$(TOP).odb)
 
@@ -155,10 +159,14 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/keys/route.key | $(TOP_BUILD)/cts/$(
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/keys/eco.key | $(TOP_BUILD)/route/$(TOP).odb
 	$(call openroad_stage,$(FLOW)/top/eco.tcl,$(TOP_BUILD)/route/$(TOP).odb)
 
+# top setup repair by threshold swaps, which keeps the routes
+$(TOP_BUILD)/swap/$(TOP).odb: $(TOP_BUILD)/keys/swap.key | $(TOP_BUILD)/eco/$(TOP).odb
+	$(call openroad_stage,$(FLOW)/top/setup_swap.tcl,$(TOP_BUILD)/eco/$(TOP).odb)
+
 # top threshold-voltage recovery on the routed database
 $(TOP_BUILD)/vt/$(TOP).odb: export STAGE_SHIFT_SDC := $(TOP_SHIFT_SDC)
-$(TOP_BUILD)/vt/$(TOP).odb: $(TOP_BUILD)/keys/vt.key | $(TOP_BUILD)/eco/$(TOP).odb
-	$(call openroad_stage,$(FLOW)/common/vt_recover.tcl,$(TOP_BUILD)/eco/$(TOP).odb)
+$(TOP_BUILD)/vt/$(TOP).odb: $(TOP_BUILD)/keys/vt.key | $(TOP_BUILD)/swap/$(TOP).odb
+	$(call openroad_stage,$(FLOW)/common/vt_recover.tcl,$(TOP_BUILD)/swap/$(TOP).odb)
 
 # top finish: fill, checks, database, DEF, netlist and SPEF
 $(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/keys/final.key | $(TOP_BUILD)/vt/$(TOP).odb

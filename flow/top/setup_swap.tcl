@@ -1,0 +1,160 @@
+# Top setup repair on the routed database by threshold swaps alone
+
+# The ECO routes every signal net again, and its new routes can take a few ps from a path that it
+# left at its 3 ps aim (run 023: -3.2 ps into tile 3). This stage speeds the cells of such paths
+# up to the faster flavour of the same layout, so the routes stay as they are and the parasitics
+# with them. A swap stays only where every path through the cell, and through the drivers of its
+# inputs, keeps its hold margin at both corners. Flops and clock cells are left alone, so that
+# the clock arrivals and the port budgets counted from them stay as they are.
+
+source [file join $::env(FLOW_DIR) top top_stage.tcl]
+source [file join $common_dir eco.tcl]
+set ::clock_tree_built 1
+open_top_stage
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_REPORTS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+extract_routed $reports swap
+
+# margins, in ps
+set setup_target 3.0
+set hold_margin 5.0
+set tolerance 0.01
+
+# compare the layout of two masters
+# Only routing and cut layers count, since the flavours differ in implant layers alone.
+proc layout_of {master} {
+  set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    lappend shapes [$mterm getName] [$mterm getSigType] [$mterm getIoType]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+# the faster twin of a master, or NULL
+proc faster_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)R$} $name -> base]} {
+    return NULL
+  }
+  set twin [$::db findMaster ${base}L]
+  if {$twin eq "NULL" || [layout_of $master] ne [layout_of $twin]} {
+    return NULL
+  }
+  return $twin
+}
+
+# pins whose slack a swap can change: the cell's own and the drivers of its inputs
+proc touched_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend pins [sta::find_pin [$iterm getName]]
+    if {[$iterm isInputSignal]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend pins [sta::find_pin [$other getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# cells that keep their flavour
+set kept [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    dict set kept [[$iterm getInst] getName] 1
+  }
+}
+
+# report before
+set hold_before [worst_hold]
+set setup_before [sta::worst_slack -max -scene slow]
+puts [format "swap: before, setup WNS %.1f ps at SS, hold WNS %.1f ps" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+
+# swap the cells of every path under the target, worst first
+set swaps {}
+set tried [dict create]
+for {set round 1} {$round <= 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_target - $tolerance}]]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set kept_this_round 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [dict exists $kept [$inst getName]]} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+        continue
+      }
+      set twin [faster_twin $master]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set pins [touched_pins $inst]
+      set before [lmap touched $pins {get_property $touched slack_min}]
+      $inst swapMaster $twin
+      set ok 1
+      foreach touched $pins hold $before {
+        if {[get_property $touched slack_min] < min($hold, $hold_margin) - $tolerance} {
+          set ok 0
+        }
+      }
+      if {$ok && ([sta::max_slew_violation_count] > $slew_before
+                  || [sta::max_capacitance_violation_count] > $capacitance_before)} {
+        set ok 0
+      }
+      if {$ok} {
+        lappend swaps [list [$inst getName] [$master getName] [$twin getName]]
+        incr kept_this_round
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  puts [format "swap: round %d, %d paths under %.1f ps, %d swaps kept, setup WNS %.1f ps" \
+    $round [llength $ends] $setup_target $kept_this_round [sta::worst_slack -max -scene slow]]
+  if {$kept_this_round == 0} {
+    break
+  }
+}
+
+# report after
+set setup_after [sta::worst_slack -max -scene slow]
+set hold_after [worst_hold]
+set channel [open [file join $reports swaps.txt] w]
+foreach swap $swaps {
+  puts $channel [join $swap]
+}
+close $channel
+puts [format "swap: %d cells swapped to the faster flavour; setup WNS %.1f -> %.1f ps at SS, hold WNS %.1f -> %.1f ps" \
+  [llength $swaps] $setup_before $setup_after $hold_before $hold_after]
+if {$hold_after < min($hold_before, $hold_margin) - $tolerance} {
+  error "swap: hold fell from $hold_before to $hold_after ps"
+}
+report_stage swap
+save_stage
