@@ -985,9 +985,20 @@ least 30% RVT cells. The shares count every standard cell of the level,
 clock-tree, tie and hold cells included, and leave out fill, decap, tap
 cells and macros.
 
+At the top, a swap stage (``make top-swap``, ``flow/top/setup_swap.tcl``)
+comes between the ECO and the recovery. The ECO routes every signal net
+again, and the new routes can take a few ps from a path that the ECO left at
+its 3 ps aim. The stage moves the RVT cells of each path under 3 ps at SS to
+LVT cells of the same layout, so the routes and their parasitics stay, and
+keeps a swap only where every path through the cell and through the drivers
+of its inputs keeps 5 ps of hold at both corners (or what it had, if less)
+and no slew or capacitance limit is newly broken. Flops and clock cells are
+left alone. On run 023's ECO database it took setup from -3.2 to +8.0 ps
+with 9 swaps, and hold stayed at 3.1 ps.
+
 The recovery stage (``make tile-vt``, ``make top-vt``) runs on each level's
-routed database after the ECO stage, and the finish stage reads its
-database. It moves a cell to the same cell of a higher threshold (LVT to RVT,
+routed database after the ECO stage (at the top, after the swap stage), and
+the finish stage reads its database. It moves a cell to the same cell of a higher threshold (LVT to RVT,
 as SLVT is not used) where the timing allows, most leaky cells first. A pair
 of flavours has the same size, site, pins and routing obstructions and
 differs only in its implant layers, so a swap needs no new routing. The stage
