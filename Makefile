@@ -42,6 +42,7 @@ help:
 	@echo "top-cts          clock tree with the tiles' and register files' taps, then repair in both modes"
 	@echo "top-route        global route with repair, then detailed route"
 	@echo "top-eco          timing repair on the routed top, with extracted parasitics"
+	@echo "top-swap         setup repair on the routed top by swaps to the faster flavour, routes kept"
 	@echo "top-vt           threshold-voltage recovery on the routed top"
 	@echo "top-final        fill, final checks, database, DEF, netlist and SPEF"
 	@echo "top-gds          GDS of the final top, with the tiles' GDS"

@@ -67,8 +67,9 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: lock, design, bench and mutants through `signoff`, the tile through placement with the early checks, the floorplan check, the top's synthesis with its early checks, and the four-state simulation |
 | `make tile-place`, `make top-place` | a level through placement; every stage keeps its database under `build/` and reruns only when the content of its inputs changes |
 | `make tile-gds`, `make tile-signoff` | the tile through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
-| `make tile-views` | the tile's LEF and its SS and FF Liberty models, from the final tile |
-| `make top-gds`, `make top-signoff` | the top through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
+| `make tile-views` | the tile's LEF and its SS, TT and FF Liberty models, from the final tile |
+| `make top-gds`, `make top-signoff` | the top through clock tree, route, ECO, setup swaps, threshold-voltage recovery and GDS, then its full sign-off run |
+| `make top-swap` | the top's setup repair on the routed database by swaps to the faster flavour of the same layout, routes kept |
 | `make tile-vt`, `make top-vt` | a level's swap from LVT to RVT on the routed database, with setup and hold rechecked in both modes |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check (utilization, floorplan, four-state and scan-shift simulation, flat timing, Vt mix) and the top's hand-off views; prints what passed and fails if anything did not |
 | `make flat-timing` | the top linked with the eight tiles' netlists and SPEFs, in `sta`, per corner and mode |
