@@ -143,6 +143,72 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
+# drivers of pins over their slew limit move to the faster flavour
+# The ECO's new routes can leave a long wire over the limit at its load (run 023: two BUFx2
+# drivers of 67 um wires gave 0.334 and 0.322 ns against 0.32). A faster driver of the same
+# layout shortens the edge along the whole wire. The scan enable's case analysis is lifted for
+# this step, since sign-off judges the slew of its net too.
+proc slew_violators {} {
+  set file [file join $::reports swap_slew.rpt]
+  report_check_types -max_slew -violators -digits 1 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend violators [lindex $line 0]
+    }
+  }
+  return $violators
+}
+unset_case_analysis [get_ports scan_en]
+set slew_swaps 0
+set slew_left {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend slew_left $name
+    continue
+  }
+  set driver ""
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [$block findInst [get_full_name [get_cells -of_objects $other]]]
+  }
+  if {$driver eq "" || $driver eq "NULL" || [dict exists $kept [$driver getName]]} {
+    lappend slew_left $name
+    continue
+  }
+  set master [$driver getMaster]
+  set twin [faster_twin $master]
+  if {$twin eq "NULL"} {
+    lappend slew_left $name
+    continue
+  }
+  set count_before [sta::max_slew_violation_count]
+  set pins [touched_pins $driver]
+  set before [lmap touched $pins {get_property $touched slack_min}]
+  $driver swapMaster $twin
+  set ok [expr {[sta::max_slew_violation_count] < $count_before
+                && [sta::max_capacitance_violation_count] <= $capacitance_before}]
+  foreach touched $pins hold $before {
+    if {[get_property $touched slack_min] < min($hold, $hold_margin) - $tolerance} {
+      set ok 0
+    }
+  }
+  if {$ok} {
+    lappend swaps [list [$driver getName] [$master getName] [$twin getName]]
+    incr slew_swaps
+  } else {
+    $driver swapMaster $master
+    lappend slew_left $name
+  }
+}
+set slew_after [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+time_on_wires
+puts "swap: $slew_swaps drivers swapped for slew, $slew_after pins over their slew limit left ([join $slew_left {, }])"
+
 # report after
 set setup_after [sta::worst_slack -max -scene slow]
 set hold_after [worst_hold]
@@ -155,6 +221,9 @@ puts [format "swap: %d cells swapped to the faster flavour; setup WNS %.1f -> %.
   [llength $swaps] $setup_before $setup_after $hold_before $hold_after]
 if {$hold_after < min($hold_before, $hold_margin) - $tolerance} {
   error "swap: hold fell from $hold_before to $hold_after ps"
+}
+if {$setup_after < min($setup_before, $setup_target) - $tolerance} {
+  error "swap: setup fell from $setup_before to $setup_after ps"
 }
 report_stage swap
 save_stage
