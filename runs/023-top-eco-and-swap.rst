@@ -77,7 +77,10 @@ over their slew limit, ``place13606/A`` at 0.334 ns and ``place11851/A`` at
 same 334.3 ps. Commit 870124e adds a second pass to the swap stage: the driver
 of each pin over its limit moves to its LVT twin where hold allows, which
 brought the two pins to 0.301 and 0.287 ns on the third ECO's database, with
-no pin left over its limit.
+no pin left over its limit. The tail of run 023 was then built again with it
+(swap, Vt, finish, GDS: 11 swaps, the same +7.2 ps and +3.1 ps), and
+``signoff run --only electrical,slack`` on that database passed both (13 of
+13 and 39 of 39 items).
 
 Sign-off of run 023
 -------------------
@@ -111,7 +114,7 @@ figure                                   run 021             run 023
 setup WNS SS (top's own sign-off)        +1.3 ps             +7.2 ps
 hold WNS FF (top's own sign-off)         +3.2 ps             +3.1 ps
 DRC markers (219 windows)                19 (V7.AUX.1)       0
-pins over their slew limit, SS           4                   2 (fixed by 870124e)
+pins over their slew limit, SS           4                   2, then 0 (870124e)
 flat setup WNS, SS                       +1.5 ps             +5.1 ps
 flat hold WNS, FF                        -2.0 ps (2)         +0.3 ps (0)
 cells, final                             28,218              28,351
