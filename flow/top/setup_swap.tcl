@@ -99,41 +99,46 @@ for {set round 1} {$round <= 20} {incr round} {
   if {[llength $ends] == 0} {
     break
   }
-  set kept_this_round 0
+  # the cells of every path first, by name, since a swap rebuilds the timing graph under the paths
+  set names {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [dict exists $kept [$inst getName]]} {
-        continue
-      }
-      dict set tried [$inst getName] 1
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
-        continue
-      }
-      set twin [faster_twin $master]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set pins [touched_pins $inst]
-      set before [lmap touched $pins {get_property $touched slack_min}]
-      $inst swapMaster $twin
-      set ok 1
-      foreach touched $pins hold $before {
-        if {[get_property $touched slack_min] < min($hold, $hold_margin) - $tolerance} {
-          set ok 0
-        }
-      }
-      if {$ok && ([sta::max_slew_violation_count] > $slew_before
-                  || [sta::max_capacitance_violation_count] > $capacitance_before)} {
+      lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set kept_this_round 0
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $tried $name] || [dict exists $kept $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(ICG|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    set twin [faster_twin $master]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set pins [touched_pins $inst]
+    set before [lmap touched $pins {get_property $touched slack_min}]
+    $inst swapMaster $twin
+    set ok 1
+    foreach touched $pins hold $before {
+      if {[get_property $touched slack_min] < min($hold, $hold_margin) - $tolerance} {
         set ok 0
       }
-      if {$ok} {
-        lappend swaps [list [$inst getName] [$master getName] [$twin getName]]
-        incr kept_this_round
-      } else {
-        $inst swapMaster $master
-      }
+    }
+    if {$ok && ([sta::max_slew_violation_count] > $slew_before
+                || [sta::max_capacitance_violation_count] > $capacitance_before)} {
+      set ok 0
+    }
+    if {$ok} {
+      lappend swaps [list $name [$master getName] [$twin getName]]
+      incr kept_this_round
+    } else {
+      $inst swapMaster $master
     }
   }
   puts [format "swap: round %d, %d paths under %.1f ps, %d swaps kept, setup WNS %.1f ps" \
