@@ -24,3 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 020,egcf_top,route,-65.2,-851.9,-0.5,0,,,27831,"stopped at the route floor, 9c46a04"
 021,egcf_top,signoff,1.3,0.0,3.2,0,19,4192.6,28218,6103f8c
 023,egcf_top,signoff,7.2,0.0,3.1,0,0,4206.7,28351,"543ca05 (2 slew pins, fixed by the swap stage of 870124e)"
+024,egcf_top,eco,-22.0,,-0.2,0,,,,"870124e, make signoff from a clean checkout (swap stage aborted; tile signed off)"
