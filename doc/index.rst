@@ -24,4 +24,7 @@ documents describe the block as it is handed to chip integration.
    The faults found by the reviews of the plan, their fixes and the tests
    that cover them.
 
+`RUACANA-EGCF release 1.0 notes <release_notes.html>`_
+   What release 1.0 is, its sign-off, its figures and every open item.
+
 Where a figure is an estimate, the document says so.

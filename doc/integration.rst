@@ -136,7 +136,7 @@ give the earliest and latest arrival at a register, and every setup, hold
 and clock-to-output arc of a port is measured from the clock pin, so it
 includes the insertion. You add no clock latency for the block. The clock
 figures at the boundary are listed below. The arrivals come from the flat
-timing of run 021, with the extracted parasitics of both levels.
+timing of run 023, with the extracted parasitics of both levels.
 
 ===================================================  ==========================
 Figure                                               Value
@@ -145,8 +145,8 @@ Figure                                               Value
 ``ring_clk`` period                                  10 ns
 Setup / hold uncertainty                             27 / 8 ps
 Tile insertion, clock pin to registers, SS / FF      250 / 134 ps (run 019)
-Top's registers, mean arrival from the pin, SS / FF  529 / 318 ps (run 021)
-Tiles' registers, mean arrival by tile, SS           553 to 620 ps (run 021)
+Top's registers, mean arrival from the pin, SS / FF  524 / 315 ps (run 023)
+Tiles' registers, mean arrival by tile, SS           560 to 611 ps (run 023)
 ===================================================  ==========================
 
 The block's sign-off assumes a ``BUFx2_ASAP7_75t_R`` driving every input,
