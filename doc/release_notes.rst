@@ -119,9 +119,10 @@ Open items
   reads the exact figure.
 * ``scan_en`` at the tiles carries no 80 ps input limit, since no
   constraint depends on its edge; it keeps the cells' 320 ps.
-* DRC is judged on a draw of windows: 219 of 1,092 per run. The draws of
-  seeds 2 and 3 were run on run 021's database (only V7.AUX.1, since fixed),
-  not on the release database.
+* DRC is judged on a draw of windows: 219 of 1,092 per run. On the release
+  database the default draw and the draws of seeds 2 and 3 passed (at most
+  657 windows, as the draws may overlap); the rest of the die was
+  not judged.
 * The register files have only a typical timing model, read at SS and FF
   under a 10% derate, and no layout; power (the tiles counted with their own
   runs' 4.061 mW) and the drop rest on estimates.
@@ -129,6 +130,3 @@ Open items
   paths from ``scan_en``, where the shift-hold step moves the case analysis
   to the flops' SE pins; sign-off's shift timing passes. The top's clock
   tree stage adds about 980 hold buffers; they were not analysed further.
-* ``runs/signoff.csv`` holds the top's figures of run 021 (``--record``
-  cannot run with ``--release``, and no separate recording run was made);
-  run 025's figures lie within its 2% (the ``record`` check passed).

@@ -55,9 +55,19 @@ die area                         106,382 um2 (goal 107,400)
 Beside it, ``signoff run --release`` ran on the same databases, each with
 its own ``--out``: the top printed SIGNOFF PASS egcf_top: 30 passed
 (``report.json``: verdict PASS, release true), and the tile SIGNOFF PASS egcf_tile: 28 passed.
-``--record`` cannot be given with ``--release``, and no separate recording
-run was made, so ``runs/signoff.csv`` keeps the top's figures of run 021;
-the ``record`` check found run 025's within its 2% (18 of 18 items).
+``--record`` cannot be given with ``--release``. The ``record`` check of
+both runs found run 025's figures within 2% of run 021's (18 of 18 items).
+A third run, ``signoff run --record`` on the same databases, printed SIGNOFF
+PASS egcf_top: 29 passed (``record`` not compared, since it writes) and
+wrote run 025's figures to ``runs/signoff.csv``: setup +7.181 ps, hold
++3.112 ps, 125.93 mW, cell area 4,206.7 um2.
+
+The DRC group ran twice more on the final database with other draws of
+windows: ``--only drc --seed 2`` passed (3 of 3 items, 219 of 1,092
+windows), and so did ``--only drc --seed 3`` (3 of 3 items, 219 windows).
+The draws may overlap, and sign-off's report gives the number of windows
+judged but not their places, so at most 657 of the 1,092 windows were judged
+on this database.
 
 Flat timing (``runs/egcf_top_flat_timing_025.txt``) met both corners in
 both modes: setup +5.1 ps at SS (tile to tile; top to tile +5.9 ps), hold
