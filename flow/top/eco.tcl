@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) top top_stage.tcl]
 source [file join $common_dir eco.tcl]
+source [file join $top_flow_dir eco_round.tcl]
 set ::clock_tree_built 1
 open_top_stage
 set_propagated_clock [all_clocks]
@@ -62,6 +63,17 @@ puts "eco: $swapped cells swapped to another flavour, $changed instances added, 
 if {$changed > 0} {
   global_route -congestion_report_file [file join $reports congestion_eco.rpt]
   route_again $reports
+}
+
+# repair again on the new routes
+# At most two rounds, each on a new extraction, each routing only the nets it changed
+# (eco_round.tcl). A round that finds setup, hold and slew met changes nothing.
+if {$changed > 0} {
+  foreach round {1 2} {
+    if {[repair_routed_round $reports $round] == 0} {
+      break
+    }
+  }
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"

@@ -125,7 +125,7 @@ $(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/cts.key FORCE
 	$(call content_key,$< $(FLOW)/top/route.tcl $(TOP_SCRIPTS) $(FLOW)/common/routing.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/keys/eco.key: $(TOP_BUILD)/keys/route.key FORCE
-	$(call content_key,$< $(FLOW)/top/eco.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_ROUTE_THREADS))
+	$(call content_key,$< $(FLOW)/top/eco.tcl $(FLOW)/top/eco_round.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/keys/swap.key: $(TOP_BUILD)/keys/eco.key FORCE
 	$(call content_key,$< $(FLOW)/top/setup_swap.tcl $(TOP_SCRIPTS) $(ECO_COMMON) $(TOP_SDC),$(TOP_VT_THREADS))
