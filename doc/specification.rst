@@ -963,6 +963,25 @@ hold it by case analysis, so no figure of the tile depends on its edge, and
 its pin keeps the cells' own limit of 320 ps. The top's ``scan_en`` tree
 meets that limit like any other net.
 
+The top's ECO (``make top-eco``) repairs the routed top on extracted
+parasitics and then routes every signal net again, since the detailed router
+stopped on breaks when only the changed nets lost their wires. That full
+reroute moves wires that the repair was timed on: in run 024 it took 5.2 ps of
+hold from a register-file input (-0.2 ps at FF after a 5 ps margin) and left
+four ``scan_en`` pins over their 320 ps limit. The ECO therefore extracts the
+new routes and runs up to two more repair rounds (``flow/top/eco_round.tcl``)
+while setup at SS, hold at either corner (with the ECO's 14 ps at the tiles'
+clock pins) or a slew limit misses. A round repairs slew with 20% in hand,
+moves the driver of a pin still over its limit to the next stronger size that
+brings it under on the extracted wire, puts a repeater halfway along a wire
+that the strongest driver cannot carry, then repairs setup (3 ps aim) and hold
+(5 ps). Its cells are legalised among locked cells, only the nets whose pins
+changed lose their wires, and incremental global and detailed routing route
+them again, so every other net keeps the wire it was timed on. On run 024's
+ECO database one round took setup from 5.0 to 9.1 ps at SS, hold from -4.9
+to +3.9 ps (with the 14 ps) and the slew misses from 4 to 0, with 126 nets
+routed again and no routing violation.
+
 The port budgets count from a register that sits at the mean clock arrival.
 Every stage of the flow reads its constraints again once it has timed its
 wires, because the register is picked from the arrivals timed when the

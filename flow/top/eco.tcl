@@ -30,7 +30,17 @@ time_on_wires
 # The tile's FF model read 5.2 ps more hold than the flat netlist on the worst paths into tile 7
 # (run 021: +3.2 ps here, -2.0 ps flat), so the repair sees 6 ps more hold uncertainty at the
 # tiles' clock pins. Only this session adds it; the constraints stay as they are.
+# A pin's own uncertainty replaces the clock's at both checks: set for hold alone, it left
+# setup into the tiles with none, and run 024's ECO aimed 27 ps short there (+5.0 ps in this
+# session, -22.0 ps with the constraints). So the pins get the constraints' setup figure too.
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == egcf_tile"] -filter "name == core_clk"]
+set channel [open $::env(STAGE_SDC)]
+set constraints [read $channel]
+close $channel
+if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $constraints -> setup_uncertainty]} {
+  error "eco: no setup uncertainty in $::env(STAGE_SDC)"
+}
+set_clock_uncertainty -setup $setup_uncertainty $tile_clock_pins
 set_clock_uncertainty -hold 14 $tile_clock_pins
 set before [note_before_repair $reports]
 
