@@ -26,3 +26,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 023,egcf_top,signoff,7.2,0.0,3.1,0,0,4206.7,28351,"543ca05 (2 slew pins, fixed by the swap stage of 870124e)"
 024,egcf_top,eco,-22.0,,-0.2,0,,,,"870124e, make signoff from a clean checkout (swap stage aborted; tile signed off)"
 025,egcf_top,signoff,7.2,0.0,3.1,0,0,4206.7,28351,"65013ee, make signoff in run 023's build folder: SIGNOFF-ALL PASS"
+026,egcf_top,eco,10.6,0.0,3.9,0,0,,28387,"edf3737 ECO stage on run 024's routed top (trial outside the build; hold with the ECO's 14 ps at the tiles)"
