@@ -101,6 +101,13 @@ after round 1                                 setup +10.6 ps at SS, hold +3.9 ps
 The full reroute gave exactly the figures of run 024's own ECO (-22.0 ps,
 -4.9 ps, the same four pins), so the reroute repeats on the same input; the
 top's variance from run to run comes from the routing stage before it.
-The swap, Vt, finish and sign-off stages were not run on this trial's
-database; run 028 (``make signoff`` from a clean checkout at edf3737) takes
-the new ECO through to sign-off.
+That trial database then went through the stages of commit 00b51ab
+(``make top-gds`` in a copy of run 024's build folder, the ECO stage's key
+brought up to date and the trial's ECO database put in its place): the swap
+stage found nothing to do (setup +10.6 ps, hold +3.9 ps, no slew pin), the
+Vt stage recovered leakage down to +5.6 ps of setup at SS, and
+``signoff run signoff/egcf_top.toml -j 4`` on the result printed SIGNOFF
+PASS egcf_top: 30 passed (setup +5.6 ps at SS, hold +3.9 ps at FF, static
+drop 1.40%, 28,369 cells, 0 router violations). This is run 024's route
+taken to sign-off by the new ECO; it is not a build from a clean checkout.
+Run 028 (``make signoff`` from a clean checkout at edf3737) is.
