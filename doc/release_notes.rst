@@ -2,7 +2,7 @@
 RUACANA-EGCF release 1.0 notes
 ==============================
 
-Release 1.0 is built by the flow of commit 65013ee. These notes give what
+Release 1.0 is built by the flow of commit edf3737. These notes give what
 was signed off, the figures of the release build, and every item that is
 open. The run records under ``runs/`` give the report lines behind each
 figure.
@@ -11,39 +11,28 @@ figure.
 The release build
 =================
 
-The release build is run 025: ``make signoff THREADS=8`` on commit 65013ee
-in the build folder of run 023. That folder was filled stage by stage as the
-top's scripts changed, each stage taken from the folder's cache where its
-content key had not changed:
-
-* the tile, identical to run 019's (its ``record`` check passes against run
-  019's figures), with views written by the scripts of commit e367776,
-  which ``views.tcl`` has kept since;
-* the top's stages through routing, built with the scripts of commit
-  e367776, whose stage files up to routing are the release's;
-* the ECO of commit d45855d, and the swap, Vt, finish and GDS stages of
-  commit 65013ee.
-
-A ``make signoff`` from a clean checkout (run 024) rebuilt and signed off
-the tile, but not the top: the top's route does not repeat from run to run,
-and that run's ECO left a hold miss of 0.2 ps at a register file's data
-input and one pin over its slew limit, which no threshold swap can mend.
-See Open items.
+The release build is run 028: ``make signoff THREADS=8`` in a fresh clone
+of commit edf3737 with an empty ``build/``, in one invocation (2 h 27 min).
+Every level was built from the checkout to GDS, ECO stages included. The
+tile came out identical to run 019's (same MD5 sums of netlist, DEF and
+models). The top's route does not repeat from run to run, so run 028's top
+differs from those of runs 024 and 025; its ECO extracts its own reroute
+and repairs again, routing only the nets it changes (runs 026 and 028).
 
 ==================================  ===================================================
 Level                               Verdict
 ==================================  ===================================================
-``egcf_tile``                       SIGNOFF PASS, 28 passed (run 025; also runs 019 and 024)
-``egcf_top``                        SIGNOFF PASS, 30 passed (run 025)
-``egcf_top``, ``--release``         SIGNOFF PASS, 30 passed (run 025's databases)
-``egcf_tile``, ``--release``        SIGNOFF PASS, 28 passed (runs 024 and 025)
+``egcf_tile``                       SIGNOFF PASS, 28 passed (run 028)
+``egcf_top``                        SIGNOFF PASS, 30 passed (run 028)
+``egcf_tile``, ``--release``        SIGNOFF PASS, 28 passed (run 028's databases)
+``egcf_top``, ``--release``         SIGNOFF PASS, 30 passed (run 028's databases)
 ==================================  ===================================================
 
-Every step of run 025's ``make signoff`` passed (SIGNOFF-ALL PASS, 1 h 07
-min): both sign-offs, the hand-off views and their check, utilization and
-floorplan of both levels, the four-state simulation, scan shift through the
-tile's 2 chains and the top's 20 on the final netlists, flat timing, and the
-Vt mix of each level and of the whole core.
+Every step of run 028's ``make signoff`` passed (SIGNOFF-ALL PASS): both
+sign-offs, the hand-off views and their check, utilization and floorplan of
+both levels, the four-state simulation, scan shift through the tile's 2
+chains and the top's 20 on the final netlists, flat timing, and the Vt mix
+of each level and of the whole core.
 
 
 Figures
@@ -52,10 +41,10 @@ Figures
 ==============================================  ==========================  ================================
 Target (the specification's)                    Limit                       Release (run)
 ==============================================  ==========================  ================================
-Core clock, setup at SS with OCV                891 ps                      tile +3.1 ps (019), top +7.2 ps,
-                                                                            flat +5.1 ps (025)
+Core clock, setup at SS with OCV                891 ps                      tile +3.1 ps (019), top +5.7 ps,
+                                                                            flat +5.1 ps (028)
 Hold at FF and SS, both modes                   0 ps                        tile +6.3 ps SS, +6.6 ps FF (019);
-                                                                            top +3.1 ps, flat +0.3 ps (025)
+                                                                            top +5.0 ps, flat +2.3 ps (028)
 Latency, the same for every crossing            at most 100 cycles          76 cycles, spread 0
 Frame interval                                  28 cycles                   28
 Tile utilization                                58%                         57.08% (019)
@@ -65,7 +54,7 @@ Outline ratios, keep-out                        2:1, 1.4:1, clear           116.
 Threshold-voltage mix                           SLVT <= 28%, RVT >= 30%     tile 95.4%, top 97.7% RVT,
                                                                             no SLVT
 Static drop per rail                            0.5% tile, 1.5% top         0.36% (019); 1.17% VDD,
-                                                                            1.40% VSS (025)
+                                                                            1.40% VSS (028)
 Slew, capacitance                               the cells' and models'      both levels pass
 DRC, LVS, routing                               the kit's deck              both levels pass; top DRC on
                                                                             219 of 1,092 windows
@@ -73,9 +62,9 @@ Bench, coverage, mutants                        90% coverage                11 r
                                                                             branches, 29 of 30 and 19 of 20
 ==============================================  ==========================  ================================
 
-The top has 28,351 cells and the tile 26,188 after routing. Power is
+The top has 28,404 cells and the tile 26,188 after routing. Power is
 125.9 mW at the typical corner with the tiles at their own 4.061 mW, an
-estimate. Typical leakage of the core's cells fell from 104.39 to 40.90 uW
+estimate. Typical leakage of the core's cells fell from 104.38 to 40.89 uW
 in the Vt stage; with the ten register files' 128.9 uW each from their
 abstract Liberty, 1,329.9 uW.
 
@@ -87,9 +76,9 @@ Hand-off
 LEF, SS, TT and FF Liberty, netlist, SPEF, SDC and the whole core's
 threshold-voltage and leakage report, and checks them against each other
 and against the final database (*RUACANA-EGCF integration notes*, section
-Hand-off views). In run 025 they were built from the release database and
-passed that check; the check's self-test, run on those views afterwards, failed every
-doctored copy. The views are not committed; ``make top-handoff`` builds
+Hand-off views). In run 028 they were built from the release database and
+passed that check; the check's self-test, run on those views afterwards,
+passed the clean copy and failed each of its seven doctored copies. The views are not committed; ``make top-handoff`` builds
 them from the final database.
 
 
@@ -107,13 +96,15 @@ Open items
 * A surviving mutant of the configuration ring (the commit after three
   confirming cycles inverted): not reached by any test and not proved
   equivalent (design review A3).
-* A clean checkout does not reproduce the release top: the route stage
-  gives a different result from run to run, and run 024's ECO left hold at
-  -0.2 ps on ``stream[0].u_sram/u_macro/wdata_in[16]`` at FF and
-  ``wire17048/A`` over its slew limit. The ECO repairs hold with 5 ps in
-  hand on the parasitics before its full reroute, which took 5.2 ps there.
-* Flat hold at FF into the tiles keeps +0.3 ps (run 025), the thinnest margin
-  of the release.
+* The top's route stage gives a different result from run to run, so a
+  rebuild gives another top. The ECO's repair rounds (at most two) mended
+  run 024's route and run 028's; a route that still misses after two rounds
+  goes on to the swap stage and sign-off, which judge it.
+* The ECO's round accepts hold at or above 0 ps after its incremental
+  route (run 028: +1.8 ps with the ECO's 14 ps at the tiles' clock pins);
+  sign-off read +5.0 ps.
+* Flat hold at FF from the top into the tiles keeps +2.3 ps (run 028), the
+  thinnest margin of the release.
 * The tiles' inputs need 6.8 ps more setup at an 80 ps edge than their
   730 ps budget gives (run 019); the tile models carry it, and flat timing
   reads the exact figure.

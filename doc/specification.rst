@@ -1071,7 +1071,7 @@ start itself again. The register files' leakage comes from their abstract
 Liberty and is an estimate. A figure that is missing is reported as missing
 and never counted as zero.
 
-.. list-table:: Threshold-voltage mix and typical leakage, tile run 019 and top run 025 (release 1.0)
+.. list-table:: Threshold-voltage mix and typical leakage, tile run 019 and top run 028 (release 1.0)
    :header-rows: 1
    :widths: 30 20 20 15 15
 
@@ -1085,16 +1085,16 @@ and never counted as zero.
      - 95.4%
      - 12.12
      - 4.58
-   * - Top (28,333 cells)
+   * - Top (28,404 cells)
      - 83.1%
      - 97.7%
      - 7.43
-     - 4.27
+     - 4.26
    * - Core cells (top and eight tiles)
      - 62.9%
      - 95.7%
-     - 104.39
-     - 40.90
+     - 104.38
+     - 40.89
    * - Core with the ten register files
      -
      -

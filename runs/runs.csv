@@ -27,3 +27,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 024,egcf_top,eco,-22.0,,-0.2,0,,,,"870124e, make signoff from a clean checkout (swap stage aborted; tile signed off)"
 025,egcf_top,signoff,7.2,0.0,3.1,0,0,4206.7,28351,"65013ee, make signoff in run 023's build folder: SIGNOFF-ALL PASS"
 026,egcf_top,eco,10.6,0.0,3.9,0,0,,28387,"edf3737 ECO stage on run 024's routed top (trial outside the build; hold with the ECO's 14 ps at the tiles)"
+027,egcf_tile,build,,,,,,,,"0c947bf, make signoff from a clean checkout, stopped six minutes into its tile build (ECO setup-uncertainty fault found)"
+028,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.81,26188,"edf3737, make signoff from a clean checkout: identical to run 019"
+028,egcf_top,signoff,5.7,0.0,5.0,0,0,4213.5,28404,"edf3737, make signoff from a clean checkout: SIGNOFF-ALL PASS, --release PASS on both levels"

@@ -12,23 +12,22 @@ crossing) in the ASAP7 PDK.
 
 ![routed top](runs/egcf_top_routed.png)
 
-The picture shows the routed top of release 1.0 (run 025, M1 to M6): the
+The picture shows the routed top of release 1.0 (run 028, M1 to M6): the
 eight tiles on the snake, the north level mirrored, the register files in
 mirrored pairs in the spine, and the PLL keep-out in the northeast corner.
 
 ## Status
 
-Release 1.0 is built by the flow of commit 65013ee (see *RUACANA-EGCF release
-1.0 notes*). Both levels are signed off: `make
-signoff` (run 025) gave SIGNOFF PASS for the tile (28 checks) and the top
-(30 checks), and `signoff run --release` passed on both. Every own check of
-that run passed: utilization, floorplan, four-state simulation, scan shift
-through every chain on the final netlists, flat timing, the Vt mix, and
-the hand-off views with their check. Run 025 ran in the build folder of run 023,
-which was filled stage by stage as the top's scripts changed. A `make
-signoff` from a clean checkout (run 024) signed off the tile but not the
-top: the top's route does not repeat from run to run, and that run's ECO
-left a 0.2 ps hold miss at a register file and one pin over its slew limit.
+Release 1.0 is built by the flow of commit edf3737 (see *RUACANA-EGCF release
+1.0 notes*). Both levels are signed off: `make signoff` from a clean
+checkout (run 028, one invocation, 2 h 27 min) gave SIGNOFF PASS for the
+tile (28 checks) and the top (30 checks), and `signoff run --release`
+passed on both levels' databases of that run. Every own check of that run
+passed: utilization, floorplan, four-state simulation, scan shift through
+every chain on the final netlists, flat timing, the Vt mix, and the
+hand-off views with their check. The top's route does not repeat from run
+to run; the ECO extracts its own reroute and repairs again, routing only
+the nets it changes (runs 026 and 028).
 The RTL is frozen at commit 3d4ae64 (see the specification).
 `signoff/pending` lists what is open: a fault of the configuration ring,
 which drops one or two shifts when a ring request opens just after a core
@@ -37,22 +36,22 @@ as an ECO.
 
 | target (the specification's) | measured | where |
 |---|---|---|
-| core clock 891 ps, setup at SS with OCV | tile +3.1 ps, top +7.2 ps (signoff); flat +5.1 ps | runs 019, 025 |
-| hold at FF and SS, both modes | tile +6.3 ps (SS), +6.6 ps (FF); top +3.1 ps (signoff); flat +0.3 ps at FF | runs 019, 025 |
+| core clock 891 ps, setup at SS with OCV | tile +3.1 ps, top +5.7 ps (signoff); flat +5.1 ps | runs 019, 028 |
+| hold at FF and SS, both modes | tile +6.3 ps (SS), +6.6 ps (FF); top +5.0 ps (signoff); flat +2.3 ps at FF | runs 019, 028 |
 | latency at most 100 cycles, the same for every crossing | 76 cycles, spread 0 | bench `workload`, signoff bench |
 | one frame per crossing (interval 28) | 28 | bench `workload` |
 | tile 25,000 cells (estimate) | 25,887 at synthesis, 26,188 routed | runs 001, 019 |
-| top 16,000 cells (estimate) | 28,351 routed, with the repeaters to the tiles' 80 ps inputs | run 025 |
+| top 16,000 cells (estimate) | 28,404 routed, with the repeaters to the tiles' 80 ps inputs | run 028 |
 | tile utilization 58% | 57.08% routed | run 019, `scripts/utilization.tcl` |
-| die area goals: tile 6,870 um2, top 107,400 um2 | tile 6,802 um2, top 106,382 um2 | runs 019, 025 |
-| top 1.4:1, tiles 2:1, keep-out a quarter by a third | 385.92 x 275.66 um, tile 116.64 x 58.32 um, keep-out clear | run 025, `scripts/check_floorplan.tcl` |
-| Vt mix: SLVT at most 28%, RVT at least 30% | tile 95.4% RVT, top 97.7% RVT, no SLVT | runs 019, 025, `scripts/vt_mix.tcl` |
+| die area goals: tile 6,870 um2, top 107,400 um2 | tile 6,802 um2, top 106,382 um2 | runs 019, 028 |
+| top 1.4:1, tiles 2:1, keep-out a quarter by a third | 385.92 x 275.66 um, tile 116.64 x 58.32 um, keep-out clear | run 028, `scripts/check_floorplan.tcl` |
+| Vt mix: SLVT at most 28%, RVT at least 30% | tile 95.4% RVT, top 97.7% RVT, no SLVT | runs 019, 028, `scripts/vt_mix.tcl` |
 | bench, coverage (90%), mutants | 11 runs pass; 100% lines and branches; mutants 29 of 30 and 19 of 20 (`make formal-mutants` proves the timer survivor equivalent and checks the ring survivor to a bounded depth) | signoff, `make ci` |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.36%; top 1.17% VDD, 1.40% VSS | runs 019, 025 |
-| slew, capacitance, fanout | both levels pass | runs 019, 025 |
-| routing, DRC, LVS | both levels: no router violation, DRC pass (top: 219 of 1,092 windows a run), LVS pass | runs 019, 025 |
-| scan shift through every chain | tile 2 chains, top 20 chains pass on the final netlists | run 025, `scripts/scan_shift_sim.sh` |
-| sign-off at each level | tile SIGNOFF PASS, top SIGNOFF PASS; `--release` PASS on both | `runs/egcf_tile_signoff.txt`, `runs/egcf_top_signoff.txt`, run 025 |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.36%; top 1.17% VDD, 1.40% VSS | runs 019, 028 |
+| slew, capacitance, fanout | both levels pass | runs 019, 028 |
+| routing, DRC, LVS | both levels: no router violation, DRC pass (top: 219 of 1,092 windows a run), LVS pass | runs 019, 028 |
+| scan shift through every chain | tile 2 chains, top 20 chains pass on the final netlists | run 028, `scripts/scan_shift_sim.sh` |
+| sign-off at each level | tile SIGNOFF PASS, top SIGNOFF PASS; `--release` PASS on both | `runs/egcf_tile_signoff.txt`, `runs/egcf_top_signoff.txt`, run 028 |
 
 Figures come from the commits that carry the run records under `runs/`; a
 figure from an ideal-clock placement is an estimate of the routed result.
