@@ -111,9 +111,10 @@ Open items
 * ``scan_en`` at the tiles carries no 80 ps input limit, since no
   constraint depends on its edge; it keeps the cells' 320 ps.
 * DRC is judged on a draw of windows: 219 of 1,092 per run. On the release
-  database the default draw and the draws of seeds 2 and 3 passed (at most
-  657 windows, as the draws may overlap); the rest of the die was
-  not judged.
+  database (run 028) the default draw and the draws of seeds 2 and 3
+  passed; their windows lie at about 389 distinct places
+  (``runs/egcf_top_drc_windows_028.txt``, from ``scripts/drc_windows.py``).
+  The rest of the die was not judged.
 * The register files have only a typical timing model, read at SS and FF
   under a 10% derate, and no layout; power (the tiles counted with their own
   runs' 4.061 mW) and the drop rest on estimates.

@@ -95,7 +95,17 @@ hand-off self-test (``scripts/check_handoff.tcl``,            passes the clean c
 ============================================================  ==========================================
 
 The tile's figures in ``runs/signoff.csv`` stay those of run 019, whose
-tile this is. The DRC group was not run with other seeds on this database.
+tile this is.
+
+The top's DRC group ran twice more on this database,
+``signoff run signoff/egcf_top.toml --only drc --seed 2`` and ``--seed 3``
+(``-j 4`` each, own ``--out``): PASS, 3 of 3 items, 219 of 1,092 windows
+each (2,054 and 2,039 s), 0 judged violations. ``scripts/drc_windows.py``
+reads the place of each window from its clip (the median edges of the
+clip's layer boxes, since shapes that touch a window are kept whole) and
+lists all three draws in ``runs/egcf_top_drc_windows_028.txt``: 657
+windows at about 389 distinct places (centres on a 5 um grid). Run on a
+folder without window clips, the script stops with an error.
 
 After these runs, ``make top-handoff-self-test`` was started in the clone
 with ``THREADS=4`` by mistake. The tile's stage keys include the thread
