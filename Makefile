@@ -87,6 +87,7 @@ CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl)
 ECO_COMMON := $(addprefix $(FLOW)/common/,eco.tcl routing.tcl extract.tcl)
 VT_COMMON := $(addprefix $(FLOW)/common/,vt_recover.tcl vt_timing.tcl vt_shift_check.tcl extract.tcl)
 TILE_VT := RVT LVT
+TILE_CLOCK_VT := SLVT
 # DFFHQx4 has no scan twin. The platform overwrites this list unless it is
 # given on make's command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -95,6 +96,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 $(TILE_BUILD)/%: export DESIGN_NAME := $(TILE)
 $(TILE_BUILD)/%: export STAGE_SDC := $(TILE_SDC)
 $(TILE_BUILD)/%: export FLOW_VT := $(TILE_VT)
+$(TILE_BUILD)/%: export FLOW_CLOCK_VT := $(TILE_CLOCK_VT)
 $(TILE_BUILD)/%: export FLOW_CORNERS := slow fast
 # Signals route on M2 to M5, and M1 serves only for pin access.
 $(TILE_BUILD)/%: export FLOW_SIGNAL_LAYERS := M2-M5
@@ -123,7 +125,7 @@ $(TILE_BUILD)/keys/synth.key: FORCE
 	$(call content_key,$(TILE_RTL) $(FLOW)/tile/config.mk,$(TILE_PERIOD) $(TILE_VT) $(TILE_DONT_USE) $(shell yosys -V))
 
 $(TILE_BUILD)/keys/floorplan.key: $(TILE_BUILD)/keys/synth.key FORCE
-	$(call content_key,$< $(FLOW)/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(FLOW_CORNERS))
+	$(call content_key,$< $(FLOW)/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(FLOW_CORNERS) $(TILE_CLOCK_VT))
 
 $(TILE_BUILD)/keys/scan.key: $(TILE_BUILD)/keys/floorplan.key FORCE
 	$(call content_key,$< $(FLOW)/tile/scan_swap.tcl $(TILE_COMMON) $(TILE_SDC),)
@@ -135,7 +137,7 @@ $(TILE_BUILD)/keys/place.key: $(TILE_BUILD)/keys/pdn.key FORCE
 	$(call content_key,$< $(FLOW)/tile/place.tcl $(TILE_COMMON) $(TILE_SDC),$(THREADS))
 
 $(TILE_BUILD)/keys/cts.key: $(TILE_BUILD)/keys/place.key FORCE
-	$(call content_key,$< $(FLOW)/tile/cts.tcl $(FLOW)/tile/shift_hold.tcl $(TILE_COMMON) $(CTS_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),)
+	$(call content_key,$< $(FLOW)/tile/cts.tcl $(FLOW)/tile/shift_hold.tcl $(TILE_COMMON) $(CTS_COMMON) $(TILE_SDC) $(TILE_SHIFT_SDC),$(TILE_CLOCK_VT))
 
 $(TILE_BUILD)/keys/route.key: $(TILE_BUILD)/keys/cts.key FORCE
 	$(call content_key,$< $(FLOW)/tile/route.tcl $(TILE_COMMON) $(FLOW)/common/routing.tcl $(TILE_SDC),$(THREADS))
@@ -214,15 +216,17 @@ $(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/keys/final.key | $(TILE_BUILD)/vt
 # tile GDS
 # The platform's technology file gives the layer map. Cells stay instances of
 # the kit's layouts, and the LEF paths are absolute so that no via is lost.
-TILE_GDS_SETTINGS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-  $(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# Every flavour's cells are named, since the clock trees use one that the logic does not.
+GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+GDS_CELLS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TILE_GDS_SETTINGS = $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 
 $(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/keys/gds.key | $(TILE_BUILD)/final/$(TILE).odb
 	klayout -zz -r $(FLOW)/common/stream_gds.py -rd top=$(TILE) -rd def_file=$(TILE_BUILD)/final/$(TILE).def \
-	  -rd tech=$(word 1,$(TILE_GDS_SETTINGS)) -rd lefs="$(wordlist 2,4,$(TILE_GDS_SETTINGS))" \
-	  -rd cells="$(wordlist 5,6,$(TILE_GDS_SETTINGS))" -rd out=$@ 2>&1 | tee $(@D)/stream_gds.log
+	  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd out=$@ 2>&1 | tee $(@D)/stream_gds.log
 
 # tile views, one corner a session
 # They come from the final database with its extracted parasitics and the
@@ -277,7 +281,7 @@ clean-tile:
 # top level
 -include $(FLOW)/top/top.mk
 -include $(FLOW)/top/handoff.mk
--include $(FLOW)/top/release.mk
+-include $(FLOW)/top/functional_eco.mk
 
 # continuous integration
 -include $(FLOW)/ci.mk

@@ -2,7 +2,7 @@
 
 # fill, check and write the routed design with its netlist and parasitics
 proc finish_stage {} {
-  global vt_flavours
+  global vt_flavours view_flavours
   set block [ord::get_db_block]
   set reports $::env(STAGE_REPORTS)
   set tag [vt_tag [lindex $vt_flavours 0]]
@@ -12,7 +12,7 @@ proc finish_stage {} {
   # of its neighbours. Decap cells placed after routing can break spacing to
   # the wires.
   set fillers {}
-  foreach flavour $vt_flavours {
+  foreach flavour $view_flavours {
     lappend fillers FILLER_ASAP7_75t_[vt_tag $flavour] FILLERxp5_ASAP7_75t_[vt_tag $flavour]
   }
   filler_placement $fillers

@@ -8,6 +8,7 @@ source [file join $common_dir checks.tcl]
 proc open_stage {} {
   puts "stage: reading $::env(STAGE_INPUT)"
   read_db $::env(STAGE_INPUT)
+  read_missing_cell_views
   read_timing_views $::env(FLOW_CORNERS)
   set_dont_use $::dont_use_cells
 

@@ -5,53 +5,58 @@ source [file join $common_dir tree.tcl]
 open_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
-set tag [vt_tag [lindex $vt_flavours 0]]
 
-# tree cells, all of the flops' flavour
-# Each branch has the same four stages below the pin: a root, then a clock
-# gate or a branch buffer, then a regional buffer, then a leaf buffer by its
-# flops. Every stage is the strongest buffer that its load needs, so that
-# the tree is as short as RVT allows.
-set leaf_master [$db findMaster BUFx12_ASAP7_75t_$tag]
-set drive_master [$db findMaster BUFx24_ASAP7_75t_$tag]
-set gate_master [$db findMaster ICGx5_ASAP7_75t_$tag]
-set leaf_fanout 24
-set leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
-set region_fanout 8
-set branch_fanout 1
-puts "cts: [$leaf_master getName] leaves of up to $leaf_fanout flops within 40 um, [$drive_master getName] above"
+# tree cells
+# Each branch has three stages below the pin: the root, then a clock gate or
+# a branch buffer, then a leaf buffer by its flops. The clock nets' wire
+# capacitance costs more than any cell, so the gates sit in one cluster with
+# the root near the pin, and each gate's net carries the long wires out to
+# its leaves. ICGx8DC drives the gates of 250 flops and more in about half
+# the time of ICGx5, whose smaller clock pin lightens the root. The cells are
+# of the clock flavour, which at placement took the mean arrival from 235 to
+# 162 ps over LVT.
+set clock_tag [vt_tag $clock_flavour]
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_$clock_tag]
+set drive_master [$db findMaster BUFx24_ASAP7_75t_$clock_tag]
+set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_$clock_tag]
+set small_gate_master [$db findMaster ICGx5_ASAP7_75t_$clock_tag]
+set units [$block getDbUnitsPerMicron]
+set leaf_fanout 40
+set leaf_span [expr {40 * $units}]
+set branch_fanout 12
+puts "cts: [$leaf_master getName] leaves of up to $leaf_fanout flops within 40 um, [$drive_master getName] root and branches"
 
 # put the loads on each new net ahead of its buffer's output
 set tree_loads_first 1
 
+# cluster of gates and root
+# It stands on the pin's vertical, four fifths of the way from the core's
+# centre to its north edge.
 set clock_net [[$block findBTerm core_clk] getNet]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set cluster_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set cluster_y [expr {([$core yMin] + [$core yMax]) / 2 + int(0.8 * ([$core yMax] - [$core yMin]) / 2)}]
 set regions {}
 
 # gated branches
-# Each gate is sized up and moved to the centre of its regional buffers.
 set gates [lsort [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]]
-set index 0
 foreach name $gates {
   set gate [$block findInst $name]
-  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
-  set leaves [build_level $gated [net_loads $gated] $leaf_fanout $leaf_master clock_gate${index}_leaf $leaf_span]
-  set middle [build_level $gated $leaves $region_fanout $drive_master clock_gate${index}_region]
-  lappend regions {*}$middle
-  place_at $gate {*}[mean_place $middle]
-  puts "cts: $name drives [llength $leaves] leaves through [llength $middle] regional buffers"
-  incr index
+  set flops [net_loads $gated]
+  $gate swapMaster [expr {[llength $flops] >= 250 ? $large_gate_master : $small_gate_master}]
+  set leaves [build_level $gated $flops $leaf_fanout $leaf_master clock_gate[llength $regions]_leaf $leaf_span]
+  place_at $gate $cluster_x $cluster_y
+  lappend regions $gate
+  puts "cts: $name ([[$gate getMaster] getName]) drives [llength $leaves] leaves"
 }
 
 # free branch
-# The flops on the pin's net, the port registers among them, get a branch
-# buffer in place of a gate, so that they sit as deep as the gated ones.
-# The branch buffers stand by their regions, so that the long wire is the
-# root's, and the regional buffers are BUFx8: the port registers then lie
-# within a few ps of the mean arrival at both corners, which the narrow
-# window between setup and hold at the inputs needs.
+# The flops on the pin's net, the port registers among them, get branch
+# buffers in place of a gate, so that they sit as deep as the gated ones.
 set free_net [odb::dbNet_create $block clock_free_net]
 set free_loads {}
 foreach load [net_loads $clock_net] {
@@ -62,18 +67,18 @@ foreach load [net_loads $clock_net] {
   }
 }
 set leaves [build_level $free_net $free_loads $leaf_fanout $leaf_master clock_free_leaf $leaf_span]
-set middle [build_level $free_net $leaves $region_fanout [$db findMaster BUFx8_ASAP7_75t_$tag] clock_free_region]
-lappend regions {*}$middle
-set branches [build_level $free_net $middle $branch_fanout $drive_master clock_branch]
+set branches [build_level $free_net $leaves $branch_fanout $drive_master clock_branch]
 foreach branch $branches {
   [lindex $branch 0] disconnect
   [lindex $branch 0] connect $clock_net
+  lappend regions [[lindex $branch 0] getInst]
 }
 odb::dbNet_destroy $free_net
 puts "cts: [llength $free_loads] ungated flops drive [llength $leaves] leaves through [llength $branches] branch buffers"
 
-# root at the centre of the gates and branch buffers
-build_level $clock_net [net_loads $clock_net] 1000 $drive_master clock_root
+# root among the gates
+set root [[lindex [build_level $clock_net [net_loads $clock_net] 1000 $drive_master clock_root] 0 0] getInst]
+place_at $root $cluster_x $cluster_y
 global_connect
 detailed_placement
 
@@ -173,7 +178,7 @@ proc port_load {net port} {
 # clock arrival at the flops of a regional buffer, latest rise
 # Each leaf is measured at its first flop.
 proc region_arrival {region} {
-  set region_net [[[[lindex $region 0] getInst] findITerm Y] getNet]
+  set region_net [[lindex [lmap iterm [$region getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
   set times {}
   foreach leaf [net_loads $region_net] {
     set leaf_name [[[lindex $leaf 0] getInst] getName]
@@ -183,10 +188,42 @@ proc region_arrival {region} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# mean clock arrival at the flops, latest rise
+proc flop_mean_arrival {} {
+  set pins [all_registers -clock_pins]
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / [llength $pins]}]
+}
+
 # tree latency before repair
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+set arrivals [lmap region $regions {region_arrival $region}]
+
+# bring the branch buffers' flops to the mean arrival
+# The port registers hang on them, and sign-off holds those within 30 ps of
+# the mean, which the branch buffers beat by about as much as a gate's delay.
+# Delay buffers of the flops' flavour go ahead of each branch buffer.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $vt_flavours 0]]]
+set delay_count 0
+foreach branch $branches {
+  set branch_inst [[lindex $branch 0] getInst]
+  for {set round 0} {$round < 4} {incr round} {
+    set lead [sta::time_sta_ui [expr {[flop_mean_arrival] - [region_arrival $branch_inst]}]]
+    puts [format "cts: %s flops %.1f ps ahead of the mean" [$branch_inst getName] $lead]
+    if {$lead < 12.0} {
+      break
+    }
+    set input [$branch_inst findITerm A]
+    set delay [clock_buffer $delay_master clock_delay$delay_count [$input getNet] {*}[centre $branch_inst]]
+    $input disconnect
+    $input connect [[$delay findITerm Y] getNet]
+    incr delay_count
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
 set arrivals [lmap region $regions {region_arrival $region}]
 puts [format "cts: regions reach their flops from %.1f to %.1f ps at the slow corner" \
   [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
@@ -201,7 +238,7 @@ puts [format "cts: regions reach their flops from %.1f to %.1f ps at the slow co
 # only the old links are removed.
 set region_arrivals [dict create]
 foreach region $regions arrival $arrivals {
-  dict set region_arrivals [[[lindex $region 0] getInst] getName] $arrival
+  dict set region_arrivals [$region getName] $arrival
 }
 set report [open [file join $::env(STAGE_REPORTS) scan_chains.txt] w]
 foreach chain {0 1} {
@@ -279,7 +316,7 @@ report_clock_skew >> $file
 report_clock_skew -hold >> $file
 set channel [open $file a]
 foreach region $regions arrival $arrivals {
-  set buffer [[lindex $region 0] getInst]
+  set buffer $region
   puts $channel [format "%-24s %-22s %6.1f ps" [$buffer getName] [[$buffer getMaster] getName] \
     [sta::time_sta_ui $arrival]]
 }

@@ -32,6 +32,7 @@ proc read_top_timing_views {} {
 proc open_top_stage {} {
   puts "stage: reading $::env(STAGE_INPUT)"
   read_db $::env(STAGE_INPUT)
+  read_missing_cell_views
   read_top_timing_views
   set_dont_use $::dont_use_cells
   read_constraints $::env(STAGE_SDC)
