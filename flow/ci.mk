@@ -10,14 +10,14 @@ ci: ci-function ci-flow ci-floorplan ci-top-early ci-four-state
 # check the lock, the design, the bench, coverage and the mutants
 ci-function:
 	cd $(ROOT) && signoff lock
-	cd $(ROOT) && signoff run signoff/$(FIX).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function
 	cd $(ROOT) && signoff run signoff/$(TILE).toml --only design --out $(CI_SIGNOFF)/ci_tile_design
 
 # hold the placed tile to the floorplan and scan targets
 ci-floorplan: tile-place
 	cd $(ROOT) && LEVEL=$(TILE) DB=$(TILE_BUILD)/place/$(TILE).odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# synthesise the release 1.1 top against the placed tile's views and run the early checks
+# synthesise the top against the placed tile's views and run the early checks
 # The views come from the placed tile with estimated parasitics and an ideal
 # clock, in a folder of their own, so the routed tile's views stay as they are.
 CI_TILE_VIEWS := $(BUILD)/ci/tile_views
@@ -25,13 +25,13 @@ CI_TILE_VIEWS := $(BUILD)/ci/tile_views
 ci-top-early: tile-place
 	mkdir -p $(CI_TILE_VIEWS)
 	for corner in slow:ss fast:ff typical:tt; do \
-	  cd $(CI_TILE_VIEWS) && FLOW_CORNERS=$${corner%%:*} DESIGN_NAME=$(TILE) STAGE_SDC=$(TILE_SDC) FLOW_VT="$(TILE_VT)" FLOW_SIGNAL_LAYERS=M2-M5 FLOW_CLOCK_LAYERS=M4-M5 \
+	  cd $(CI_TILE_VIEWS) && FLOW_CORNERS=$${corner%%:*} DESIGN_NAME=$(TILE) STAGE_SDC=$(TILE_SDC) FLOW_VT="$(TILE_VT)" FLOW_CLOCK_VT=$(TILE_CLOCK_VT) FLOW_SIGNAL_LAYERS=M2-M5 FLOW_CLOCK_LAYERS=M4-M5 \
 	    STAGE_INPUT=$(TILE_BUILD)/place/$(TILE).odb STAGE_REPORTS=$(CI_TILE_VIEWS) \
 	    VIEW_LIBRARY=$(TILE)_$${corner##*:} VIEW_LIB=$(CI_TILE_VIEWS)/$(TILE)_$${corner##*:}.lib VIEW_LEF=$(CI_TILE_VIEWS)/$(TILE).lef \
 	    $(OPENROAD) $(FLOW)/tile/views.tcl > views_$${corner##*:}.log 2>&1 || { tail -20 views_$${corner##*:}.log; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) fix-synth
-	cd $(ROOT) && signoff run signoff/$(FIX).toml --early $(FIX_BUILD)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
+	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(BUILD)/ci/$(TOP) top-synth
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(BUILD)/ci/$(TOP)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
 
 # run the four-state simulation of the RTL
 ci-four-state:

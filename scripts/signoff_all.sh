@@ -66,42 +66,35 @@ step tile-build "" - make --no-print-directory THREADS="$threads" tile-gds tile-
 step tile-signoff "tile-build" "SIGNOFF PASS" \
   signoff run signoff/egcf_tile.toml -j "$threads" --out build/signoff/egcf_tile_full
 
-# the tile of release 1.0, unchanged
-# Netlist, DEF and views are compared with release 1.0's sums. The database and GDS are
-# printed beside them.
-step tile-unchanged "tile-build" - \
-  bash -c 'md5sum -c runs/egcf_tile_release_1v0.md5 && md5sum build/egcf_tile/final/egcf_tile.odb build/egcf_tile/final/egcf_tile.gds'
+# build and sign off the top
+step top-build "tile-build" - make --no-print-directory THREADS="$threads" top-gds
+step top-signoff "top-build" "SIGNOFF PASS" \
+  signoff run signoff/egcf_top.toml -j "$threads" --out build/signoff/egcf_top_full
 
-# build the release 1.0 top through its threshold-voltage stage, patch it, and sign off the patched top
-step top-build "tile-build" - make --no-print-directory THREADS="$threads" top-vt
-step top-eco "top-build" - make --no-print-directory THREADS="$threads" fix-gds
-step top-signoff "top-eco" "SIGNOFF PASS" \
-  signoff run signoff/egcf_top_1v1.toml -j "$threads" --out build/signoff/egcf_top_1v1_full
-
-# the patched top's hand-off views and their check
-step top-handoff "top-eco" "check: hand-off views agree" make --no-print-directory THREADS="$threads" fix-handoff
+# the top's hand-off views and their check
+step top-handoff "top-build" "check: hand-off views agree" make --no-print-directory THREADS="$threads" top-handoff
 
 # own checks on the final databases
-fix=build/egcf_top_1v1
+top=build/egcf_top
 step tile-utilization "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb UTIL_MAX=58.0 \
   openroad -no_splash -exit scripts/utilization.tcl
 step tile-floorplan "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb openroad -no_splash -exit scripts/check_floorplan.tcl
-step top-floorplan "top-eco" - \
-  env LEVEL=egcf_top DB=$fix/final/egcf_top.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+step top-floorplan "top-build" - \
+  env LEVEL=egcf_top DB=$top/final/egcf_top.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 step four-state "" - scripts/four_state_sim.sh
 step tile-scan-shift "tile-build" - scripts/scan_shift_sim.sh egcf_tile
-step top-scan-shift "top-eco" - env DB="$root/$fix/final/egcf_top.odb" scripts/scan_shift_sim.sh egcf_top
-step flat-timing "top-eco" - env TOP_NETLIST="$root/$fix/final/egcf_top.v" TOP_SPEF="$root/$fix/final/egcf_top.spef" \
+step top-scan-shift "top-build" - env DB="$root/$top/final/egcf_top.odb" scripts/scan_shift_sim.sh egcf_top
+step flat-timing "top-build" - env TOP_NETLIST="$root/$top/final/egcf_top.v" TOP_SPEF="$root/$top/final/egcf_top.spef" \
   scripts/flat_timing.sh
 step tile-vt-mix "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb openroad -no_splash -exit scripts/vt_mix.tcl
-step top-vt-mix "top-eco" - \
-  env LEVEL=egcf_top DB=$fix/final/egcf_top.odb openroad -no_splash -exit scripts/vt_mix.tcl
-step core-vt-mix "tile-build top-eco" "vt_core PASS" \
+step top-vt-mix "top-build" - \
+  env LEVEL=egcf_top DB=$top/final/egcf_top.odb openroad -no_splash -exit scripts/vt_mix.tcl
+step core-vt-mix "tile-build top-build" "vt_core PASS" \
   env TILE_BEFORE=build/egcf_tile/eco/egcf_tile.odb TILE_AFTER=build/egcf_tile/vt/egcf_tile.odb \
-  TOP_BEFORE=build/egcf_top/swap/egcf_top.odb TOP_AFTER=$fix/eco/egcf_top.odb tclsh scripts/vt_core.tcl
+  TOP_BEFORE=$top/swap/egcf_top.odb TOP_AFTER=$top/vt/egcf_top.odb tclsh scripts/vt_core.tcl
 
 # verdict
 elapsed=$(( $(date +%s) - started ))

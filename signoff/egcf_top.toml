@@ -1,7 +1,6 @@
 # egcf_top sign-off configuration
 include = "signoff/egcf_top.limits.toml"
-# release 1.0, whose RTL make copies from rtl/ with the release 1.1 patch taken back
-design = "designs/egcf_top_1v0.json"
+design = "design.json"
 
 [vars]
 # the tile's views; CI points this at views of the placed tile
@@ -74,6 +73,11 @@ reason = "the core's synchronized reset enters the ring side through its own two
 scheme = "synchroniser"
 from = ["u_config.acknowledge", "u_config.request"]
 reason = "request (ring to core) and acknowledge (core to ring) of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_core_reset_sync.data_out"]
+reason = "the ring side's copy of the core reset returns to core_clk through a two-flop synchronizer, and the core serves no request until it has seen it"
 
 [[crossing]]
 scheme = "qualified"

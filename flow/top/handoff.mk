@@ -25,6 +25,7 @@ $(HANDOFF_DIR)/%: export STAGE_SPEF = $(HANDOFF_SPEF)
 $(HANDOFF_DIR)/%: export STAGE_SDC := $(TOP_SDC)
 $(HANDOFF_DIR)/%: export STAGE_CLOCK_TREE = $(HANDOFF_CLOCK_TREE)
 $(HANDOFF_DIR)/%: export FLOW_VT := $(TOP_VT)
+$(HANDOFF_DIR)/%: export FLOW_CLOCK_VT := $(TOP_CLOCK_VT)
 # The layers are the top stages' own and serve only wire estimates, since the SPEF is read.
 $(HANDOFF_DIR)/%: export FLOW_SIGNAL_LAYERS := M2-M7
 $(HANDOFF_DIR)/%: export FLOW_CLOCK_LAYERS := M4-M7

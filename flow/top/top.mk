@@ -3,16 +3,12 @@
 # top sources and settings
 TOP := egcf_top
 TOP_BUILD := $(BUILD)/$(TOP)
-# Release 1.0 is the base of the functional ECO of release 1.1 (release.mk), so these stages
-# read the release 1.0 RTL: a copy of rtl/ with the ECO's RTL patch taken back.
-RELEASE_1V0 := $(BUILD)/release_1v0
-TOP_RTL_1V1 := $(filter-out %/$(TILE).sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
-TOP_RTL ?= $(patsubst $(ROOT)/rtl/%,$(RELEASE_1V0)/rtl/%,$(TOP_RTL_1V1))
-ECO_RTL_PATCH := $(ROOT)/eco/a4_ring_request.patch
+TOP_RTL ?= $(filter-out %/$(TILE).sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TOP_SDC := $(ROOT)/constraints/$(TOP)_func.sdc
 TOP_PERIOD = $(shell sed -n 's/^create_clock -name core_clk .*-period \([0-9.]*\).*/\1/p' $(TOP_SDC))
 TOP_SCRIPTS := $(TILE_COMMON) $(FLOW)/top/top_stage.tcl
 TOP_VT := RVT LVT
+TOP_CLOCK_VT := SLVT
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # tile views
@@ -25,6 +21,7 @@ TOP_TILE_FILES = $(TOP_TILE_VIEWS)/$(TILE).lef $(TOP_TILE_VIEWS)/$(TILE)_ss.lib 
 $(TOP_BUILD)/%: export DESIGN_NAME := $(TOP)
 $(TOP_BUILD)/%: export STAGE_SDC := $(TOP_SDC)
 $(TOP_BUILD)/%: export FLOW_VT := $(TOP_VT)
+$(TOP_BUILD)/%: export FLOW_CLOCK_VT := $(TOP_CLOCK_VT)
 $(TOP_BUILD)/%: export FLOW_CORNERS := slow fast
 # Signals route on M2 to M7; M8 and M9 carry power only.
 $(TOP_BUILD)/%: export FLOW_SIGNAL_LAYERS := M2-M7
@@ -47,22 +44,11 @@ top-floorplan: $(TOP_BUILD)/pdn/$(TOP).odb
 top-place: $(TOP_BUILD)/place/$(TOP).odb
 
 # top keys
-$(RELEASE_1V0)/rtl.key: FORCE
-	$(call content_key,$(TOP_RTL_1V1) $(ECO_RTL_PATCH),)
-
-# the release 1.0 RTL
-$(RELEASE_1V0)/rtl/copied: $(RELEASE_1V0)/rtl.key
-	rm -rf $(RELEASE_1V0)/rtl
-	mkdir -p $(RELEASE_1V0)/rtl
-	cp $(ROOT)/rtl/*.sv $(RELEASE_1V0)/rtl/
-	patch -R -p1 --no-backup-if-mismatch -d $(RELEASE_1V0) -i $(ECO_RTL_PATCH)
-	touch $@
-
-$(TOP_BUILD)/keys/synth.key: $(RELEASE_1V0)/rtl/copied FORCE
+$(TOP_BUILD)/keys/synth.key: FORCE
 	$(call content_key,$(TOP_RTL) $(FLOW)/top/config.mk $(TOP_TILE_VIEWS)/$(TILE)_ss.lib,$(TOP_PERIOD) $(TOP_VT) $(TOP_DONT_USE) $(shell yosys -V))
 
 $(TOP_BUILD)/keys/floorplan.key: $(TOP_BUILD)/keys/synth.key FORCE
-	$(call content_key,$< $(FLOW)/top/floorplan.tcl $(FLOW)/top/pins.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES),$(FLOW_CORNERS))
+	$(call content_key,$< $(FLOW)/top/floorplan.tcl $(FLOW)/top/pins.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_TILE_FILES),$(FLOW_CORNERS) $(TOP_CLOCK_VT))
 
 $(TOP_BUILD)/keys/scan.key: $(TOP_BUILD)/keys/floorplan.key FORCE
 	$(call content_key,$< $(FLOW)/top/scan_swap.tcl $(TOP_SCRIPTS) $(TOP_SDC),)
@@ -135,7 +121,7 @@ top-routed-picture: $(TOP_BUILD)/final/$(TOP).png
 
 # top keys, continued
 $(TOP_BUILD)/keys/cts.key: $(TOP_BUILD)/keys/place.key FORCE
-	$(call content_key,$< $(FLOW)/top/cts.tcl $(FLOW)/top/clock_tree.tcl $(FLOW)/top/shift_hold.tcl $(TOP_SCRIPTS) $(CTS_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC),)
+	$(call content_key,$< $(FLOW)/top/cts.tcl $(FLOW)/top/clock_tree.tcl $(FLOW)/top/shift_hold.tcl $(TOP_SCRIPTS) $(CTS_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC),$(TOP_CLOCK_VT))
 
 $(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/cts.key FORCE
 	$(call content_key,$< $(FLOW)/top/route.tcl $(TOP_SCRIPTS) $(FLOW)/common/routing.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
@@ -194,9 +180,9 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/keys/gds.key | $(TOP_BUILD)/final/$(
 	cd $(@D) && STAGE_INPUT=$(TOP_BUILD)/final/$(TOP).odb SHAPES=$(@D)/$(TOP)_wires.txt \
 	  openroad -python -no_init -no_splash -exit $(FLOW)/top/wire_shapes.py 2>&1 | tee $(@D)/wire_shapes.log
 	klayout -zz -r $(FLOW)/common/stream_gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/final/$(TOP).def \
-	  -rd tech=$(word 1,$(TILE_GDS_SETTINGS)) \
-	  -rd lefs="$(wordlist 2,4,$(TILE_GDS_SETTINGS)) $(TOP_TILE_VIEWS)/$(TILE).lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
-	  -rd cells="$(wordlist 5,6,$(TILE_GDS_SETTINGS))" -rd blocks=$(TILE_BUILD)/final/$(TILE).gds \
+	  -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS) $(TOP_TILE_VIEWS)/$(TILE).lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	  -rd cells="$(GDS_CELLS)" -rd blocks=$(TILE_BUILD)/final/$(TILE).gds \
 	  -rd black_boxes=fakeregfile_64x64 -rd shapes=$(@D)/$(TOP)_wires.txt -rd out=$@ 2>&1 | tee $(@D)/stream_gds.log
 
 # picture of the routed top
