@@ -85,7 +85,7 @@ TILE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TI
 TILE_COMMON := $(addprefix $(FLOW)/common/,platform.tcl rc.tcl checks.tcl stage.tcl)
 CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl)
 ECO_COMMON := $(addprefix $(FLOW)/common/,eco.tcl routing.tcl extract.tcl)
-VT_COMMON := $(addprefix $(FLOW)/common/,vt_recover.tcl vt_timing.tcl vt_shift_check.tcl extract.tcl)
+VT_COMMON := $(addprefix $(FLOW)/common/,vt_recover.tcl vt_timing.tcl vt_shift_check.tcl shift_mode.tcl extract.tcl)
 TILE_VT := RVT LVT
 # DFFHQx4 has no scan twin. The platform overwrites this list unless it is
 # given on make's command line.

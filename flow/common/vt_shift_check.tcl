@@ -5,42 +5,14 @@
 # database before recovery, the cells on the paths that now miss.
 source [file join $::env(FLOW_DIR) common vt_timing.tcl]
 
-# read the flop Liberty without the clock gates' conditional fall arc
-# The constraints hold scan_en at 1 on its port, as sign-off does. At every
-# clock gate the condition of the kit's falling-only CLK to GCLK arc is then
-# true, and OpenSTA disables the gate's unconditional arc for it, so no rising
-# edge would reach a gated flop. The check reads copies without that condition.
-set mended_dir [file join [file dirname $::env(VT_SHIFT_CHECK)] liberty]
-file mkdir $mended_dir
-rename liberty_files kit_liberty_files
-proc liberty_files {flavour suffix} {
-  set files {}
-  foreach file [kit_liberty_files $flavour $suffix] {
-    if {![string match *_SEQ_* [file tail $file]]} {
-      lappend files $file
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-      $text {\1} text]
-    if {$count == 0} {
-      error "vt: no clock gate arc to mend in $file"
-    }
-    set copy [file join $::mended_dir [file tail $file]]
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "vt: $count clock gate arcs mended in [file tail $file]"
-    lappend files $copy
-  }
-  return $files
-}
+# read the flop Liberty with the clock gates mended, beside the report
+# The constraints hold scan_en at 1 on its port, as sign-off does.
+source [file join $::env(FLOW_DIR) common shift_mode.tcl]
+read_mended_clock_gates [file join [file dirname $::env(VT_SHIFT_CHECK)] liberty]
 open_level $::env(VT_SPEF)
 
 # every gated flop is clocked
-check_constrained
+check_registers_clocked
 
 # slacks of every endpoint
 set slacks [endpoint_slacks]
