@@ -83,7 +83,7 @@ TILE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TI
 # Every stage of both levels sources the first list. The clock tree, shift
 # hold, ECO and threshold-voltage stages of both levels share the others.
 TILE_COMMON := $(addprefix $(FLOW)/common/,platform.tcl rc.tcl checks.tcl stage.tcl)
-CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl)
+CTS_COMMON := $(addprefix $(FLOW)/common/,tree.tcl shift_hold.tcl shift_mode.tcl)
 ECO_COMMON := $(addprefix $(FLOW)/common/,eco.tcl routing.tcl extract.tcl)
 VT_COMMON := $(addprefix $(FLOW)/common/,vt_recover.tcl vt_timing.tcl vt_shift_check.tcl shift_mode.tcl extract.tcl)
 TILE_VT := RVT LVT

@@ -1,24 +1,19 @@
 # Shift-mode hold repair
 
-# hold scan_en at the flops' SE pins only
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which would leave every gated flop untimed and move the mean arrival that
-# the port budgets count from. The constraints' case analysis on the port is
-# moved to the flops while they are read, in every SDC read after this file.
-rename set_case_analysis set_case_analysis_everywhere
-proc set_case_analysis {value objects} {
-  if {[llength $objects] == 1 && [get_name $objects] eq "scan_en"} {
-    set objects [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  }
-  set_case_analysis_everywhere $value $objects
-}
+source [file join $common_dir shift_mode.tcl]
 
 # repair hold in shift mode, with the functional mode's margin, and legalize
 proc repair_shift_hold {} {
+  # shift timing on the placed wires
   estimate_parasitics -placement
   time_on_wires
+  check_registers_clocked
   report_stage shift_before
+
+  # hold repair
+  set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
+  puts "shift: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added by hold repair"
 
   # legal placement
   detailed_placement
@@ -27,6 +22,9 @@ proc repair_shift_hold {} {
   check_supplies
   estimate_parasitics -placement
 
+  # shift timing after repair
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > [file join $::env(STAGE_REPORTS) worst_setup_shift.rpt]
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     > [file join $::env(STAGE_REPORTS) worst_hold_shift.rpt]
   report_stage shift

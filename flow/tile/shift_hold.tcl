@@ -2,9 +2,11 @@
 
 # The functional constraints hold scan_en at 0, so the scan paths from one
 # flop's QN to the next one's SI get their hold repair here, with the shift
-# constraints read in place of the functional ones.
+# constraints read in place of the functional ones. They hold scan_en at 1
+# on its port, as sign-off does, and the clock gates are mended to pass it.
 source [file join $::env(FLOW_DIR) common stage.tcl]
 source [file join $common_dir shift_hold.tcl]
+read_mended_clock_gates [file join $::env(STAGE_REPORTS) liberty]
 set ::clock_tree_built 1
 open_stage
 repair_shift_hold
