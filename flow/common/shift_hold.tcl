@@ -7,7 +7,7 @@ proc repair_shift_hold {} {
   # shift timing on the placed wires
   estimate_parasitics -placement
   time_on_wires
-  check_registers_clocked
+  check_shift_mode
   report_stage shift_before
 
   # hold repair

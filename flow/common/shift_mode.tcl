@@ -40,28 +40,44 @@ proc mended_liberty_files {flavour suffix} {
   return $files
 }
 
-# fail unless every register is clocked and every endpoint constrained
-# A clock pin that sees only one edge of its clock has lost it in a clock
-# gate, so both edges are required.
-proc check_registers_clocked {} {
+# fail unless the session times the shift mode
+# Every SE pin of the scan flops and clock gates must hold 1, and every
+# register clock pin must see a clock and both of its edges, since a pin that
+# sees only one edge has lost its clock in a clock gate.
+proc check_shift_mode {} {
+  set enables [get_pins -of_objects [concat [get_cells -filter "ref_name =~ SDFH*"] \
+    [get_cells -filter "ref_name =~ ICG*"]] -filter "name == SE"]
+  set free 0
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      incr free
+    }
+  }
+  if {$free > 0} {
+    error "shift: $free of [llength $enables] scan enable pins are not held at 1"
+  }
+  puts "check: all [llength $enables] scan enable pins held at 1"
+
   sta::worst_slack_cmd max
   set pins [all_registers -clock_pins]
   set unclocked {}
   foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      set paths [$vertex path_iterator $edge max]
-      set found [$paths has_next]
-      $paths finish
-      if {!$found} {
-        lappend unclocked [get_full_name $pin]
-        break
+    set edges 0
+    if {[llength [get_property $pin clocks]] > 0} {
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        incr edges [$paths has_next]
+        $paths finish
       }
+    }
+    if {$edges < 2} {
+      lappend unclocked [get_full_name $pin]
     }
   }
   if {[llength $unclocked] > 0} {
     foreach name [lrange $unclocked 0 4] {
-      puts "  no clock edge at $name"
+      puts "  not clocked: $name"
     }
     error "shift: [llength $unclocked] of [llength $pins] register clock pins are not clocked"
   }

@@ -11,8 +11,8 @@ source [file join $::env(FLOW_DIR) common shift_mode.tcl]
 read_mended_clock_gates [file join [file dirname $::env(VT_SHIFT_CHECK)] liberty]
 open_level $::env(VT_SPEF)
 
-# every gated flop is clocked
-check_registers_clocked
+# scan enables held and every gated flop clocked
+check_shift_mode
 
 # slacks of every endpoint
 set slacks [endpoint_slacks]
