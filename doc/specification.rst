@@ -1013,6 +1013,25 @@ constraints are read. Read before any wire, the pick was a register 27 ps
 early, and the tile's shift-mode repair buffered 323 inputs that met their
 budget (run 018).
 
+The functional constraints hold ``scan_en`` at 0, so the scan paths from one
+flop's QN to the next one's SI are timed only in the shift mode. Each level's
+clock-tree stage therefore ends with a shift-mode hold repair
+(``flow/common/shift_hold.tcl``), after the tree and the functional repair,
+with the same 5 ps margin. It reads the committed shift constraints, which
+hold ``scan_en`` at 1 on its port, as sign-off does. With SE held at 1, the
+condition on the kit's falling-only CLK to GCLK arc of every clock gate is
+true, and OpenSTA then disables the gate's unconditional arc, so no rising
+edge would reach a gated flop. The repair therefore reads copies of the flop
+Liberty in which that arc has no condition (``flow/common/shift_mode.tcl``).
+Before it repairs, the stage stops unless every SE pin of the scan flops and
+clock gates holds 1, every register clock pin sees both edges of its clock and
+``check_setup`` is clean. It reports the shift-mode slacks before and after
+the repair (``shift_before.rpt`` and ``shift.rpt`` in the stage's folder).
+On release 1.1's clock-tree databases the shift setup slack is 9,029 ps on the
+tile and 340 ps on the top at SS, and the repair adds 294 and 13 hold buffers
+(run 035). The 340 ps at the top is the core-to-ring bound of 891 ps, which
+the shift constraints keep.
+
 Flops, the clock tree and hold buffers start on RVT cells, logic on LVT, and
 SLVT is used only where a path needs it, which is likely in the multiplies and
 the environment sum. After timing closure a swap to RVT by slack brings each
@@ -1056,10 +1075,9 @@ keeps the margins below at both corners. A path that is already under a
 margin may not get worse. After the swaps, every endpoint is checked again in
 the functional and the shift mode, the latter in a session of its own with
 the shift constraints, and the swaps on a path that misses are undone. That
-session holds ``scan_en`` at 1 on its port, as sign-off does. Because the
-kit's clock gates then pass no rising edge in OpenSTA, it reads copies of the
-flop Liberty without the condition on the gates' falling-only clock arc, and
-it stops if any endpoint is unconstrained.
+session reads the shift constraints and the mended flop Liberty as the
+clock-tree stage's shift-mode repair does (see Timing budgets), and stops on
+the same checks.
 
 .. list-table:: Recovery margins
    :header-rows: 1

@@ -36,3 +36,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 032,egcf_top,eco,7.2,0.0,3.1,0,0,4208.5,,"dc705e1, release 1.1 patch on run 025's top after its Vt stage (trial in a scratch folder): frozen, equiv, rtl, drc pass; recorded the figures of egcf_top_1v1"
 031,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.81,26188,"842911b, make signoff from a clean checkout: release 1.0's tile (same MD5 sums)"
 031,egcf_top,signoff,8.2,0.0,5.1,0,0,4206.7,28297,"842911b, release 1.1 (egcf_top_1v1) from a clean checkout: SIGNOFF-ALL PASS in 2 h 33 min"
+035,egcf_tile,shift hold,9028.6,0.0,4.8,,,3741.0,26157,"336d2ef, shift-hold stage on run 031's tree database with scan_en held at its port (7599.1 ps setup under the override); the same 294 hold buffers and database"
+035,egcf_top,shift hold,340.4,0.0,4.8,,,,26776,"336d2ef, shift-hold stage on run 031's tree database with scan_en held at its port (-6741.2 ps setup under the override); 13 hold buffers instead of 24"
