@@ -52,6 +52,9 @@ help:
 	@echo "flat-timing      timing of the top with the eight tiles' netlists and SPEFs, per corner and mode"
 	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
 	@echo "release-requests the bench's release_requests sweep alone at every place: ring requests against the end of each reset"
+	@echo "tile-clock-report  clock arrival, tree cells, hold repair by stage and power by unit of the final tile"
+	@echo "top-clock-report   the same report of the release 1.1 top, with the tiles through their clock pins"
+	@echo "clock-report-self-test  both reports' summaries on doctored inputs, each of which must fail"
 
 # content keys
 # A stage reruns when the content of what it reads changes, never for a
@@ -291,3 +294,41 @@ clean-tile:
 .PHONY: release-requests
 release-requests:
 	THREADS=$(THREADS) scripts/release_requests_sim.sh
+
+# clock-tree and power report of each level
+# It reads a final database, the stage databases before it and the level's sign-off run, and
+# builds nothing, so they are named here as files rather than prerequisites. CLOCK_REPORT_BUILD
+# points every default at another build folder, which is only read; the reports go to
+# CLOCK_REPORT_DIR. The stage lists default to the flow's order in the build folder.
+CLOCK_REPORT_BUILD ?= $(BUILD)
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+TILE_CLOCK_DB ?= $(CLOCK_REPORT_BUILD)/$(TILE)/final/$(TILE).odb
+TILE_CLOCK_SIGNOFF ?= $(CLOCK_REPORT_BUILD)/signoff/$(TILE)_full
+TILE_CLOCK_SPEF_SS ?= $(TILE_CLOCK_SIGNOFF)/parasitics/SS.spef
+TILE_CLOCK_SPEF_FF ?= $(TILE_CLOCK_SIGNOFF)/parasitics/FF.spef
+TILE_CLOCK_STAGES ?=
+TOP_CLOCK_DB ?= $(CLOCK_REPORT_BUILD)/$(FIX)/final/$(TOP).odb
+TOP_CLOCK_SIGNOFF ?= $(CLOCK_REPORT_BUILD)/signoff/$(FIX)_full
+TOP_CLOCK_SPEF_SS ?= $(TOP_CLOCK_SIGNOFF)/parasitics/SS.spef
+TOP_CLOCK_SPEF_FF ?= $(TOP_CLOCK_SIGNOFF)/parasitics/FF.spef
+TOP_CLOCK_TILE_VIEWS ?= $(CLOCK_REPORT_BUILD)/$(TILE)/views
+TOP_CLOCK_STAGES ?=
+TILE_CLOCK_SETTINGS = LEVEL=$(TILE) CLOCK_REPORT_BUILD=$(CLOCK_REPORT_BUILD) CLOCK_REPORT_WORK=$(CLOCK_REPORT_DIR)/$(TILE) \
+  DB=$(TILE_CLOCK_DB) SIGNOFF_DIR=$(TILE_CLOCK_SIGNOFF) SPEF_SS=$(TILE_CLOCK_SPEF_SS) SPEF_FF=$(TILE_CLOCK_SPEF_FF) \
+  $(if $(TILE_CLOCK_STAGES),STAGE_DBS="$(TILE_CLOCK_STAGES)")
+TOP_CLOCK_SETTINGS = LEVEL=$(TOP) CLOCK_REPORT_BUILD=$(CLOCK_REPORT_BUILD) CLOCK_REPORT_WORK=$(CLOCK_REPORT_DIR)/$(TOP) \
+  DB=$(TOP_CLOCK_DB) SIGNOFF_DIR=$(TOP_CLOCK_SIGNOFF) SPEF_SS=$(TOP_CLOCK_SPEF_SS) SPEF_FF=$(TOP_CLOCK_SPEF_FF) \
+  TILE_VIEWS=$(TOP_CLOCK_TILE_VIEWS) TILE_SIGNOFF_DIR=$(TILE_CLOCK_SIGNOFF) \
+  $(if $(TOP_CLOCK_STAGES),STAGE_DBS="$(TOP_CLOCK_STAGES)")
+
+.PHONY: tile-clock-report top-clock-report clock-report-self-test
+tile-clock-report:
+	env $(TILE_CLOCK_SETTINGS) THREADS=$(THREADS) $(ROOT)/scripts/clock_report.sh
+
+top-clock-report:
+	env $(TOP_CLOCK_SETTINGS) THREADS=$(THREADS) $(ROOT)/scripts/clock_report.sh
+
+# Each level's summary runs again on its last report's files, then on doctored copies.
+clock-report-self-test:
+	env $(TILE_CLOCK_SETTINGS) THREADS=$(THREADS) $(ROOT)/scripts/clock_report.sh --self-test
+	env $(TOP_CLOCK_SETTINGS) THREADS=$(THREADS) $(ROOT)/scripts/clock_report.sh --self-test
