@@ -102,6 +102,12 @@ step top-vt-mix "top-eco" - \
 step core-vt-mix "tile-build top-eco" "vt_core PASS" \
   env TILE_BEFORE=build/egcf_tile/eco/egcf_tile.odb TILE_AFTER=build/egcf_tile/vt/egcf_tile.odb \
   TOP_BEFORE=build/egcf_top/swap/egcf_top.odb TOP_AFTER=$fix/eco/egcf_top.odb tclsh scripts/vt_core.tcl
+step tile-clock-report "tile-signoff" "clock_report PASS" \
+  env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb SIGNOFF_DIR=build/signoff/egcf_tile_full \
+  THREADS="$threads" scripts/clock_report.sh
+step top-clock-report "tile-signoff top-signoff" "clock_report PASS" \
+  env LEVEL=egcf_top DB=$fix/final/egcf_top.odb SIGNOFF_DIR=build/signoff/egcf_top_1v1_full \
+  TILE_VIEWS=build/egcf_tile/views TILE_SIGNOFF_DIR=build/signoff/egcf_tile_full THREADS="$threads" scripts/clock_report.sh
 
 # verdict
 elapsed=$(( $(date +%s) - started ))
