@@ -36,3 +36,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 032,egcf_top,eco,7.2,0.0,3.1,0,0,4208.5,,"dc705e1, release 1.1 patch on run 025's top after its Vt stage (trial in a scratch folder): frozen, equiv, rtl, drc pass; recorded the figures of egcf_top_1v1"
 031,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.81,26188,"842911b, make signoff from a clean checkout: release 1.0's tile (same MD5 sums)"
 031,egcf_top,signoff,8.2,0.0,5.1,0,0,4206.7,28297,"842911b, release 1.1 (egcf_top_1v1) from a clean checkout: SIGNOFF-ALL PASS in 2 h 33 min"
+033,egcf_tile,clock and power report,,,,,,,,"eab933d, clock-tree and power report on run 031's final tile: register mean 249.6 ps SS, 134.3 ps FF (sign-off's); 251 tree cells; 324 hold cells; units add to 4.061 mW"
+033,egcf_top,clock and power report,,,,,,,,"eab933d, clock-tree and power report on run 031's release 1.1 top: register mean 524.8 ps SS, 314.8 ps FF (sign-off's); 470 tree cells; 1354 hold cells; 93.4 of 125.9 mW outside the tiles, 79.8 mW of it register files"
