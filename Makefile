@@ -50,6 +50,9 @@ help:
 	@echo "signoff          both levels from a clean checkout to GDS, their sign-off and every own check"
 	@echo "top-handoff      hand-off views of the top: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC, Vt report"
 	@echo "flat-timing      timing of the top with the eight tiles' netlists and SPEFs, per corner and mode"
+	@echo "tile-clock-slew  clock-path slew of the final tile against its constraints' limit, per corner and mode"
+	@echo "top-clock-slew   clock-path slew of the final top against its constraints' limit, per corner and mode"
+	@echo "clock-slew-self-test  the clock-path slew check on the final tile and on damaged copies of it"
 	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
 	@echo "release-requests the bench's release_requests sweep alone at every place: ring requests against the end of each reset"
 
@@ -265,6 +268,28 @@ tile-signoff: tile-gds
 	cd $(ROOT) && signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)_full
 
 ci-flow: tile-early
+
+# clock-path slew on the final layout, per corner and mode
+# Each path can be set on the command line, for example to check another build.
+CLOCK_SLEW_TILE_DB ?= $(TILE_BUILD)/final/$(TILE).odb
+CLOCK_SLEW_TILE_SPEF ?= $(TILE_BUILD)/final/$(TILE).spef
+CLOCK_SLEW_TOP_DB ?= $(BUILD)/egcf_top/final/egcf_top.odb
+CLOCK_SLEW_TOP_SPEF ?= $(BUILD)/egcf_top/final/egcf_top.spef
+CLOCK_SLEW_TILE_VIEWS ?= $(TILE_BUILD)/views
+CLOCK_SLEW_SDC_DIR ?= $(ROOT)/constraints
+
+.PHONY: tile-clock-slew top-clock-slew clock-slew-self-test
+tile-clock-slew:
+	DB=$(CLOCK_SLEW_TILE_DB) SPEF=$(CLOCK_SLEW_TILE_SPEF) SDC_DIR=$(CLOCK_SLEW_SDC_DIR) THREADS=$(THREADS) \
+	  $(ROOT)/scripts/clock_slew.sh $(TILE)
+
+top-clock-slew:
+	DB=$(CLOCK_SLEW_TOP_DB) SPEF=$(CLOCK_SLEW_TOP_SPEF) TILE_VIEWS=$(CLOCK_SLEW_TILE_VIEWS) SDC_DIR=$(CLOCK_SLEW_SDC_DIR) \
+	  THREADS=$(THREADS) $(ROOT)/scripts/clock_slew.sh egcf_top
+
+clock-slew-self-test:
+	DB=$(CLOCK_SLEW_TILE_DB) SPEF=$(CLOCK_SLEW_TILE_SPEF) SDC_DIR=$(CLOCK_SLEW_SDC_DIR) \
+	  $(ROOT)/scripts/clock_slew.sh $(TILE) --self-test
 
 # every level from a clean checkout to GDS, its sign-off and the own checks
 .PHONY: signoff
