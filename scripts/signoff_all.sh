@@ -95,6 +95,12 @@ step tile-scan-shift "tile-build" - scripts/scan_shift_sim.sh egcf_tile
 step top-scan-shift "top-eco" - env DB="$root/$fix/final/egcf_top.odb" scripts/scan_shift_sim.sh egcf_top
 step flat-timing "top-eco" - env TOP_NETLIST="$root/$fix/final/egcf_top.v" TOP_SPEF="$root/$fix/final/egcf_top.spef" \
   scripts/flat_timing.sh
+step tile-clock-slew "tile-build" "clock_slew PASS: egcf_tile, every corner and mode" \
+  env DB="$root/build/egcf_tile/final/egcf_tile.odb" SPEF="$root/build/egcf_tile/final/egcf_tile.spef" THREADS="$threads" \
+  scripts/clock_slew.sh egcf_tile
+step top-clock-slew "top-build" "clock_slew PASS: egcf_top, every corner and mode" \
+  env DB="$root/build/egcf_top/final/egcf_top.odb" SPEF="$root/build/egcf_top/final/egcf_top.spef" THREADS="$threads" \
+  scripts/clock_slew.sh egcf_top
 step tile-vt-mix "tile-build" - \
   env LEVEL=egcf_tile DB=build/egcf_tile/final/egcf_tile.odb openroad -no_splash -exit scripts/vt_mix.tcl
 step top-vt-mix "top-eco" - \
