@@ -36,3 +36,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 032,egcf_top,eco,7.2,0.0,3.1,0,0,4208.5,,"dc705e1, release 1.1 patch on run 025's top after its Vt stage (trial in a scratch folder): frozen, equiv, rtl, drc pass; recorded the figures of egcf_top_1v1"
 031,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.81,26188,"842911b, make signoff from a clean checkout: release 1.0's tile (same MD5 sums)"
 031,egcf_top,signoff,8.2,0.0,5.1,0,0,4206.7,28297,"842911b, release 1.1 (egcf_top_1v1) from a clean checkout: SIGNOFF-ALL PASS in 2 h 33 min"
+036,egcf_tile,clock slew,,,,,,,,"a69678d clock-path slew on run 031's tile with a 90 ps test limit: worst 76.7 ps at SS (clock_branch_0/A), passes every corner and mode"
+036,egcf_top,clock slew,,,,,,,,"a69678d clock-path slew on run 031's release 1.1 top with a 90 ps test limit: worst 164.9 ps at SS (clock_core_trunk_0/A), 16 pins over; 2 clock pins without extracted wire"
