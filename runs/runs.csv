@@ -40,3 +40,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 033,egcf_top,clock and power report,,,,,,,,"eab933d, clock-tree and power report on run 031's release 1.1 top: register mean 524.8 ps SS, 314.8 ps FF (sign-off's); 470 tree cells; 1354 hold cells; 93.4 of 125.9 mW outside the tiles, 79.8 mW of it register files"
 035,egcf_tile,shift hold,9028.6,0.0,4.8,,,3741.0,26157,"336d2ef, shift-hold stage on run 031's tree database with scan_en held at its port (7599.1 ps setup under the override); the same 294 hold buffers and database"
 035,egcf_top,shift hold,340.4,0.0,4.8,,,,26776,"336d2ef, shift-hold stage on run 031's tree database with scan_en held at its port (-6741.2 ps setup under the override); 13 hold buffers instead of 24"
+036,egcf_tile,clock slew,,,,,,,,"a69678d clock-path slew on run 031's tile with a 90 ps test limit: worst 76.7 ps at SS (clock_branch_0/A), passes every corner and mode"
+036,egcf_top,clock slew,,,,,,,,"a69678d clock-path slew on run 031's release 1.1 top with a 90 ps test limit: worst 164.9 ps at SS (clock_core_trunk_0/A), 16 pins over; 2 clock pins without extracted wire"
