@@ -5,6 +5,11 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# clock slew
+# 89 ps, a tenth of the functional period, on every clock path at every corner. The trees are
+# built to it at SS, and the clock slew check reads each pin of the final layouts against it.
+set_max_transition -clock_path 89 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

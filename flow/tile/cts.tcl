@@ -10,28 +10,35 @@ set db [ord::get_db]
 # Each branch has three stages below the pin: the root, then a clock gate or
 # a branch buffer, then a leaf buffer by its flops. The clock nets' wire
 # capacitance costs more than any cell, so the gates sit in one cluster with
-# the root near the pin, and each gate's net carries the long wires out to
-# its leaves. ICGx8DC drives the gates of 250 flops and more in about half
-# the time of ICGx5, whose smaller clock pin lightens the root. The cells are
-# of the clock flavour, which at placement took the mean arrival from 235 to
-# 162 ps over LVT.
+# the root near the pin, and each gate's net carries the wires out to its
+# leaves. A gate of more than four leaves drives them through regional
+# buffers, one for every four leaves, and stands a third of the way from the
+# cluster to them, since its long wires broke the clock slew limit at SS. The
+# leaves are BUFx16f for up to 28 flops: BUFx12 with 40 flops reached 81 ps
+# at the flops at TT once routed, over sign-off's 60 ps. ICGx8DC drives
+# the gates of 250 flops and more in about half the time of ICGx5, whose
+# smaller clock pin lightens the root. The cells are of the clock flavour,
+# which at placement took the mean arrival from 235 to 168 ps over LVT.
 set clock_tag [vt_tag $clock_flavour]
-set leaf_master [$db findMaster BUFx12_ASAP7_75t_$clock_tag]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_$clock_tag]
 set drive_master [$db findMaster BUFx24_ASAP7_75t_$clock_tag]
+set region_master [$db findMaster BUFx16f_ASAP7_75t_$clock_tag]
 set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_$clock_tag]
 set small_gate_master [$db findMaster ICGx5_ASAP7_75t_$clock_tag]
 set units [$block getDbUnitsPerMicron]
-set leaf_fanout 40
+set leaf_fanout 28
 set leaf_span [expr {40 * $units}]
+set region_limit 4
+set region_fanout 4
 set branch_fanout 12
 puts "cts: [$leaf_master getName] leaves of up to $leaf_fanout flops within 40 um, [$drive_master getName] root and branches"
 
 # put the loads on each new net ahead of its buffer's output
 set tree_loads_first 1
 
-# cluster of gates and root
+# cluster of gates
 # It stands on the pin's vertical, four fifths of the way from the core's
-# centre to its north edge.
+# centre to its north edge. The root stands at the centre of its loads.
 set clock_net [[$block findBTerm core_clk] getNet]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
@@ -47,11 +54,20 @@ foreach name $gates {
   set gate [$block findInst $name]
   set gated [[$gate findITerm GCLK] getNet]
   set flops [net_loads $gated]
+  set index [lsearch -exact $gates $name]
   $gate swapMaster [expr {[llength $flops] >= 250 ? $large_gate_master : $small_gate_master}]
-  set leaves [build_level $gated $flops $leaf_fanout $leaf_master clock_gate[llength $regions]_leaf $leaf_span]
-  place_at $gate $cluster_x $cluster_y
-  lappend regions $gate
-  puts "cts: $name ([[$gate getMaster] getName]) drives [llength $leaves] leaves"
+  set leaves [build_level $gated $flops $leaf_fanout $leaf_master clock_gate${index}_leaf $leaf_span]
+  if {[llength $leaves] > $region_limit} {
+    set drivers [build_level $gated $leaves $region_fanout $region_master clock_gate${index}_region]
+    lassign [mean_place $drivers] x y
+    place_at $gate [expr {($x + 2 * $cluster_x) / 3}] [expr {($y + 2 * $cluster_y) / 3}]
+    lappend regions {*}[lmap driver $drivers {[lindex $driver 0] getInst}]
+  } else {
+    set drivers {}
+    place_at $gate $cluster_x $cluster_y
+    lappend regions $gate
+  }
+  puts "cts: $name ([[$gate getMaster] getName]) drives [llength $leaves] leaves through [llength $drivers] regional buffers"
 }
 
 # free branch
@@ -76,9 +92,8 @@ foreach branch $branches {
 odb::dbNet_destroy $free_net
 puts "cts: [llength $free_loads] ungated flops drive [llength $leaves] leaves through [llength $branches] branch buffers"
 
-# root among the gates
-set root [[lindex [build_level $clock_net [net_loads $clock_net] 1000 $drive_master clock_root] 0 0] getInst]
-place_at $root $cluster_x $cluster_y
+# root at the centre of the gates and branch buffers
+build_level $clock_net [net_loads $clock_net] 1000 $drive_master clock_root
 global_connect
 detailed_placement
 
@@ -200,28 +215,45 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set arrivals [lmap region $regions {region_arrival $region}]
 
-# bring the branch buffers' flops to the mean arrival
-# The port registers hang on them, and sign-off holds those within 30 ps of
-# the mean, which the branch buffers beat by about as much as a gate's delay.
-# Delay buffers of the flops' flavour go ahead of each branch buffer.
-set delay_master [$db findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $vt_flavours 0]]]
+# bring the branch buffers' flops to 14 ps before the mean arrival
+# The port registers hang on them. Their inputs may change 30 ps after the
+# mean arrival, and the 5% OCV between that reference and a register at the
+# mean took 5 ps more than that at SS, so some 290 inputs each needed a hold
+# buffer. At 14 ps ahead they keep about 28 ps of setup at an ideal edge, and
+# sign-off holds them within 30 ps of the mean. Each branch buffer gets delay
+# buffers ahead of it, each of the flavour that brings it nearest the target.
+set target_lead 14.0
+set delay_masters [lmap tag {R L SL} {$db findMaster BUFx2_ASAP7_75t_$tag}]
 set delay_count 0
+proc branch_lead {branch_inst} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [sta::time_sta_ui [expr {[flop_mean_arrival] - [region_arrival $branch_inst]}]]
+}
 foreach branch $branches {
   set branch_inst [[lindex $branch 0] getInst]
   for {set round 0} {$round < 4} {incr round} {
-    set lead [sta::time_sta_ui [expr {[flop_mean_arrival] - [region_arrival $branch_inst]}]]
+    set lead [branch_lead $branch_inst]
     puts [format "cts: %s flops %.1f ps ahead of the mean" [$branch_inst getName] $lead]
-    if {$lead < 12.0} {
+    if {$lead - $target_lead < 8.0} {
       break
     }
     set input [$branch_inst findITerm A]
-    set delay [clock_buffer $delay_master clock_delay$delay_count [$input getNet] {*}[centre $branch_inst]]
+    set delay [clock_buffer [lindex $delay_masters 0] clock_delay$delay_count [$input getNet] {*}[centre $branch_inst]]
     $input disconnect
     $input connect [[$delay findITerm Y] getNet]
     incr delay_count
     detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    set best ""
+    foreach master $delay_masters {
+      $delay swapMaster $master
+      set miss [expr {abs([branch_lead $branch_inst] - $target_lead)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    $delay swapMaster $best
   }
 }
 set arrivals [lmap region $regions {region_arrival $region}]
