@@ -6,9 +6,17 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# clock input and output of a tree cell: a buffer or a clock gate
+proc clock_input {cell} {
+  return [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc clock_output {cell} {
+  return [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
 # mean arrival at the sinks of a buffer's output net, in seconds
 proc sink_arrival {buffer} {
-  set net [[$buffer findITerm Y] getNet]
+  set net [[clock_output $buffer] getNet]
   set times [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {pin_arrival $pin}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -33,7 +41,7 @@ proc pin_arrivals {pin} {
 
 # mean arrival at the sinks of a buffer's output net at one corner, in seconds
 proc sink_arrival_at {buffer corner} {
-  set net [[$buffer findITerm Y] getNet]
+  set net [[clock_output $buffer] getNet]
   set times [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
     dict get [pin_arrivals $pin] $corner
   }]

@@ -9,13 +9,19 @@ set db [ord::get_db]
 set tag [vt_tag [lindex $vt_flavours 0]]
 set units [$block getDbUnitsPerMicron]
 
-# tree cells, all of the flops' flavour
-set leaf_master [$db findMaster BUFx12_ASAP7_75t_$tag]
-set region_master [$db findMaster BUFx8_ASAP7_75t_$tag]
-set drive_master [$db findMaster BUFx24_ASAP7_75t_$tag]
-set tap_master [$db findMaster BUFx16f_ASAP7_75t_$tag]
-set gate_master [$db findMaster ICGx5_ASAP7_75t_$tag]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_$tag]
+# tree cells
+# The tree's cells are of the clock flavour, which takes a fifth to a third off each stage
+# against the flops' own, and each gate is sized to its flops. The leaves are BUFx16f for up to 28
+# flops, which in the tile kept the flops' clock slew within sign-off's 60 ps at TT where BUFx12
+# with 40 reached 81 ps. The delay buffers that balance the tree stay in the flops' flavour.
+set clock_tag [vt_tag $clock_flavour]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_$clock_tag]
+set drive_master [$db findMaster BUFx24_ASAP7_75t_$clock_tag]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_$clock_tag]
+set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_$clock_tag]
+set small_gate_master [$db findMaster ICGx5_ASAP7_75t_$clock_tag]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $vt_flavours 0]]]
+set leaf_fanout 28
 set leaf_span [expr {40 * $units}]
 
 # detach the macros' clock pins
@@ -32,11 +38,11 @@ foreach clock {core_clk ring_clk} {
 puts "cts: [llength $macro_pins] macro clock pins detached"
 
 # tree of one clock's registers
-# Each branch has the same depth below the root: a trunk, a clock gate or a branch buffer, a
-# regional buffer and a leaf buffer by its flops. The branch buffers stand by their regions and
-# the trunks by their branches, so that the long wires are driven by the strongest cells.
+# Each branch has the same depth below the root: a trunk, then a clock gate or a regional buffer,
+# then a leaf buffer by its flops. The gates and the regional buffers stand by their leaves and
+# the trunks by their gates and regions, so that the long wires are driven by the strongest cells.
 proc register_tree {clock prefix trunk_fanout} {
-  global block leaf_master region_master drive_master gate_master leaf_span
+  global block leaf_master drive_master large_gate_master small_gate_master leaf_fanout leaf_span
   set clock_net [[$block findBTerm $clock] getNet]
   set regions {}
 
@@ -47,13 +53,13 @@ proc register_tree {clock prefix trunk_fanout} {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
-    $gate swapMaster $gate_master
     set gated [[$gate findITerm GCLK] getNet]
-    set leaves [build_level $gated [net_loads $gated] 24 $leaf_master ${prefix}_gate${index}_leaf $leaf_span]
-    set middle [build_level $gated $leaves 8 $drive_master ${prefix}_gate${index}_region]
-    lappend regions {*}$middle
-    place_at $gate {*}[mean_place $middle]
-    puts "cts: [$gate getName] drives [llength $leaves] leaves through [llength $middle] regional buffers"
+    set flops [net_loads $gated]
+    $gate swapMaster [expr {[llength $flops] >= 250 ? $large_gate_master : $small_gate_master}]
+    set leaves [build_level $gated $flops $leaf_fanout $leaf_master ${prefix}_gate${index}_leaf $leaf_span]
+    place_at $gate {*}[mean_place $leaves]
+    lappend regions $gate
+    puts "cts: [$gate getName] ([[$gate getMaster] getName]) drives [llength $leaves] leaves"
     incr index
   }
 
@@ -67,16 +73,15 @@ proc register_tree {clock prefix trunk_fanout} {
       lappend free_loads $load
     }
   }
-  set leaves [build_level $free_net $free_loads 24 $leaf_master ${prefix}_free_leaf $leaf_span]
-  set middle [build_level $free_net $leaves 8 $region_master ${prefix}_free_region]
-  lappend regions {*}$middle
-  set branches [build_level $free_net $middle 1 $drive_master ${prefix}_branch]
-  foreach branch $branches {
-    [lindex $branch 0] disconnect
-    [lindex $branch 0] connect $clock_net
+  set leaves [build_level $free_net $free_loads $leaf_fanout $leaf_master ${prefix}_free_leaf $leaf_span]
+  set middle [build_level $free_net $leaves 8 $drive_master ${prefix}_free_region]
+  foreach region $middle {
+    [lindex $region 0] disconnect
+    [lindex $region 0] connect $clock_net
+    lappend regions [[lindex $region 0] getInst]
   }
   odb::dbNet_destroy $free_net
-  puts "cts: [llength $free_loads] ungated flops of $clock drive [llength $leaves] leaves through [llength $branches] branch buffers"
+  puts "cts: [llength $free_loads] ungated flops of $clock drive [llength $leaves] leaves through [llength $middle] regional buffers"
 
   # trunks and root
   set loads [net_loads $clock_net]
@@ -85,7 +90,7 @@ proc register_tree {clock prefix trunk_fanout} {
     puts "cts: [llength $trunks] trunks of $clock"
   }
   set root [build_level $clock_net [net_loads $clock_net] 1000 $drive_master ${prefix}_root]
-  return [list [[lindex $root 0 0] getInst] [lmap region $regions {[lindex $region 0] getInst}]]
+  return [list [[lindex $root 0 0] getInst] $regions]
 }
 
 lassign [register_tree core_clk clock_core 6] core_root core_regions
@@ -163,10 +168,11 @@ dict for {group pins} $groups {
 global_connect
 
 # repeat the long wires of the upper tree
-# No buffer drives more than 140 um of wire to one load. Each far load gets its own chain, along
+# No buffer drives more than 60 um of wire to one load, since the root's net reached 165 ps of
+# slew at SS with 140 um, against the 89 ps limit. Each far load gets its own chain, along
 # x first and then y, or y first where order says so (for the register files' taps, every load
 # whose name matches the pattern), which keeps the chains off the tiles and register files.
-set repeater_span [expr {140 * $units}]
+set repeater_span [expr {60 * $units}]
 set repeater_count 0
 proc repeat_wire {net order {pattern *}} {
   global repeater_span repeater_count tap_master
@@ -235,9 +241,10 @@ proc insert_ahead {iterm} {
   incr delay_count
 }
 
-# balance the regions of each clock at the slow corner
+# balance the regions of each clock on the mean of SS and FF
 # A regional buffer whose flops see the clock more than one delay buffer before the latest
-# region's gets delay buffers ahead of it.
+# region's gets delay buffers ahead of it. The far regions' wires do not speed up at FF as the
+# cells do, and balanced at SS alone they came 30 ps late at FF, where hold is judged.
 set delay_step 25.0
 set tap_delay_step 19.0
 set_propagated_clock [all_clocks]
@@ -245,7 +252,9 @@ foreach regions [list $core_regions $ring_regions] {
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set arrivals [lmap region $regions {sta::time_sta_ui [sink_arrival $region]}]
+    set arrivals [lmap region $regions {
+      expr {([sta::time_sta_ui [sink_arrival_at $region slow]] + [sta::time_sta_ui [sink_arrival_at $region fast]]) / 2.0}
+    }]
     set latest [tcl::mathfunc::max {*}$arrivals]
     puts [format "cts: regions from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] $latest]
     set changes 0
@@ -253,7 +262,7 @@ foreach regions [list $core_regions $ring_regions] {
       set lead [expr {$latest - $arrival}]
       if {$lead > $delay_step} {
         for {set index 0} {$index < round($lead / $delay_step)} {incr index} {
-          insert_ahead [$region findITerm A]
+          insert_ahead [clock_input $region]
         }
         incr changes
       }
@@ -267,9 +276,10 @@ foreach regions [list $core_regions $ring_regions] {
 # tile insertion delay from its views
 # A tile's registers sit its mean clock arrival behind its clock pin, which the tile's views
 # give for each corner. The top sets them 40 ps (20 ps at FF) behind its own registers on
-# purpose: paths into the tiles are the tight ones, which at the tiles' 80 ps input limit still
-# missed setup by 22 ps after three rounds of repair at global route with a 15 ps lag, while
-# paths out of them kept 98 ps at SS and hold into them 30 ps at FF.
+# purpose: paths into the tiles are the tight ones. With the trees of release 1.2 the lag still
+# pays: without it the tree stage started at -41.3 ps of setup, the registers' mean came 21 ps
+# later (the tiles' taps set it) and hold repair took 1,002 buffers, against -14.2 ps, 481 ps
+# and 940 buffers with it.
 array set tile_lag {slow 40.0 fast 20.0}
 foreach corner {slow fast} {
   set channel [open [file rootname $tile_lib($corner)].clock]
