@@ -246,3 +246,18 @@ cycles late must arrive with no stale flag and intact data.
        On the ring of release 1.0 the whole sweep fails 102 requests (94
        opened one ring edge after the core logic left reset, 8 while it
        was in reset).
+   * - C3
+     - Release 1.1's clock-tree stages timed the shift mode through an
+       override that moved the constraints' case analysis on ``scan_en``
+       from the port to the flops' SE pins. The clock gates' SE pins and the
+       paths from the resets then counted as timed, and the stages reported
+       -6,764 ps of shift setup on the top and buffered 11 reset paths that
+       the committed constraints do not time.
+     - minor
+     - The tree stages read the committed shift constraints, with
+       ``scan_en`` held at its port, and a copy of the flop Liberty whose
+       clock-gate fall arc is unconditioned, as the Vt stage and sign-off
+       do (``flow/common/shift_mode.tcl``). A stage stops if a scan enable
+       pin is not held at 1 or a register clock pin has no clock.
+     - run 035: the tile's and the top's shift-hold stages on run 031's
+       tree databases, and four doctored inputs that stop them

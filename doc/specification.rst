@@ -452,27 +452,49 @@ Clocks
        synchronizers. Asynchronous to ``core_clk``.
 
 ``core_clk`` enters at the north edge next to the keep-out, where the PLL
-sits. Each tile's own tree has a mean insertion of 250 ps at SS (134 ps at
-FF, run 019). The tile's views give this mean for each corner in a
-``.clock`` file beside each model, and the top's tree reads it. The top sets
-the tile's registers 40 ps at SS (20 ps at FF) behind its own registers on
-purpose. The paths from the top into the tiles are the tight ones, since
-they end at the tiles' 80 ps input limit. With a lag of 15 ps, paths into
-tiles 2 and 3 still missed setup by 22 ps after three rounds of repair at
-global route, while the paths out of the tiles kept 98 ps at SS and the hold
-into them 30 ps at FF, which pays for the longer lag. The hold misses on the
-way in that the later clock brings are repaired on the top's side. The top's
-ECO repairs them with 14 ps of hold uncertainty at the tiles' clock pins
-instead of 8, because the tile's FF model read 5.2 ps more hold than flat
-timing on the worst path into tile 7 (run 021: +3.2 ps at the top, -2.0 ps
-flat). Only the ECO's session adds it; the constraints, sign-off and flat
-timing keep 8 ps. The
-first budget of 120 ps cannot be met: an RVT buffer
-stage costs 45 to 70 ps at SS and the tree needs four. The
-clock pins of the SRAMs are tapped about 60 ps ahead of their neighbouring
-registers, which eases the SRAM's 50 ps hold time at the cost of 60 ps of
-setup on the write side. The top's port registers are clocked within 30 ps of
-the mean clock arrival.
+sits. Each tile's own tree has a mean insertion of 146 ps at SS (94 ps at
+FF, sign-off's figure on a development build of release 1.2, run 037;
+release 1.1: 250 and 134 ps). The tile's views give this mean for each
+corner, from an ideal edge at the pin, in a ``.clock`` file beside each
+model (124 and 85 ps), and the top's tree reads it. The top sets the tile's
+registers 40 ps at SS (20 ps at FF) behind its own registers on purpose.
+The paths from the top into the tiles are the tight ones, since they end at
+the tiles' 80 ps input limit. With a lag of 15 ps, paths into tiles 2 and 3
+of release 1.0 still missed setup by 22 ps after three rounds of repair at
+global route, and on the trees of release 1.2 the tree stage without the
+lag started 27 ps further from setup, with 62 more hold buffers (run 038).
+The hold misses on the way in that the later clock brings are repaired on
+the top's side. The top's ECO repairs them with 14 ps of hold uncertainty at
+the tiles' clock pins instead of 8, because the tile's FF model read 5.2 ps
+more hold than flat timing on the worst path into tile 7 (run 021: +3.2 ps
+at the top, -2.0 ps flat). Only the ECO's session adds it; the constraints,
+sign-off and flat timing keep 8 ps. The clock pins of the SRAMs are tapped
+about 60 ps ahead of their neighbouring registers, which eases the SRAM's
+50 ps hold time at the cost of 60 ps of setup on the write side. The top's
+port registers are clocked within 30 ps of the mean clock arrival.
+
+Every clock path has a slew limit of 89 ps, a tenth of the period, at every
+corner (``set_max_transition -clock_path`` in the constraints). Sign-off
+judges the slew at the registers' clock pins (60 ps at TT), and
+``scripts/clock_slew.sh`` reads every pin of both trees against the 89 ps at
+SS, TT and FF in both modes.
+
+The tile's tree is built by ``flow/tile/cts.tcl`` in three stages of SLVT
+cells below the pin: the root, then a clock gate or a branch buffer, then a
+BUFx16f leaf of up to 28 flops within 40 um. Each gate's flops are spread
+over the whole tile, and the clock nets' wire capacitance sets most of each
+stage's delay, so the gates stand in one cluster near the pin, beside the
+root, and their nets carry the long wires. A gate of more than four leaves
+drives them through BUFx16f regional buffers, one for four leaves, and moves
+a third of the way out towards them. Gates of 250 flops and more are
+ICGx8DC, which drives its load in about half the time of ICGx5. The branch
+buffer's flops, among them every port register, are clocked 14 ps ahead of
+the mean arrival, because their inputs may change 30 ps after it and each of
+them needed a hold buffer at the mean. SLVT clock cells are read beside the
+logic's flavours and kept from repair (``FLOW_CLOCK_VT``). They take a
+fifth to a third off each stage, but an SLVT BUFx16f takes 4.63 fJ a cycle
+at TT against 2.53 fJ for an RVT BUFx12, so the tile's clock power rose from
+0.82 to 1.11 mW (run 037).
 
 The top's tree is built by ``flow/top/cts.tcl``. A pin buffer at the head of
 the channel between the middle and east tiles drives the registers' root and the tiles' group buffers.

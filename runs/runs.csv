@@ -42,3 +42,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 035,egcf_top,shift hold,340.4,0.0,4.8,,,,26776,"336d2ef, shift-hold stage on run 031's tree database with scan_en held at its port (-6741.2 ps setup under the override); 13 hold buffers instead of 24"
 036,egcf_tile,clock slew,,,,,,,,"a69678d clock-path slew on run 031's tile with a 90 ps test limit: worst 76.7 ps at SS (clock_branch_0/A), passes every corner and mode"
 036,egcf_top,clock slew,,,,,,,,"a69678d clock-path slew on run 031's release 1.1 top with a 90 ps test limit: worst 164.9 ps at SS (clock_core_trunk_0/A), 16 pins over; 2 clock pins without extracted wire"
+037,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,,"ec9dd41, release 1.2 tile tree (three SLVT stages) in a development build: mean arrival 146.0 ps SS, 4 hold cells, clock power 1.114 mW; record fails on power (4.3117 mW)"

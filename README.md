@@ -68,19 +68,20 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the tile through placement with the early checks, the floorplan check, the release 1.1 top's synthesis with its early checks, and the four-state simulation |
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the tile through placement with the early checks, the floorplan check, the top's synthesis with its early checks, and the four-state simulation |
 | `make tile-place`, `make top-place` | a level through placement; every stage keeps its database under `build/` and reruns only when the content of its inputs changes |
 | `make tile-gds`, `make tile-signoff` | the tile through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
 | `make tile-views` | the tile's LEF and its SS, TT and FF Liberty models, from the final tile |
-| `make top-gds`, `make top-signoff` | the release 1.0 top (its RTL rebuilt from `rtl/` with `eco/a4_ring_request.patch` taken back) through clock tree, route, ECO, setup swaps, threshold-voltage recovery and GDS, then its sign-off run (`signoff/egcf_top.toml`) |
-| `make fix-patch`, `make fix-eco`, `make fix-gds`, `make fix-signoff` | release 1.1: `rtl/` synthesised with the release's settings, the netlist patch of the cones that changed, the patch on the routed release 1.0 top after its Vt stage, finish and GDS, then the sign-off run of the patched top (`signoff/egcf_top_1v1.toml`, with its `[frozen]` table) |
-| `make fix-handoff` | the hand-off views of the patched top, checked as below |
+| `make top-gds`, `make top-signoff` | the top, synthesised from `rtl/`, through clock tree, route, ECO, setup swaps, threshold-voltage recovery and GDS, then its sign-off run (`signoff/egcf_top.toml`) |
+| `make fix-patch ECO_PATCH=eco/NAME.patch`, `make fix-eco`, `make fix-gds`, `make fix-signoff` | a functional ECO: a copy of `rtl/` with the patch applied, synthesised with the top's settings, the netlist patch of the cones that changed, the patch on the routed top after its Vt stage, finish and GDS, then the sign-off run of `FIX_CONFIG` (its own configuration with a `[frozen]` table). Release 1.1 was built this way from release 1.0 |
 | `make top-swap` | the top's setup repair on the routed database by swaps to the faster flavour of the same layout, routes kept |
 | `make tile-vt`, `make top-vt` | a level's swap from LVT to RVT on the routed database, with setup and hold rechecked in both modes |
-| `make signoff` | from a clean checkout: the tile to GDS, the release 1.0 top to its Vt stage, the release 1.1 patch to GDS, `signoff run` on the tile and the patched top, the tile's MD5 sums against release 1.0's, and every own check (utilization, floorplan, four-state and scan-shift simulation, flat timing, Vt mix) and the hand-off views on the patched top; prints what passed and fails if anything did not |
+| `make signoff` | from a clean checkout: the tile and the top to GDS, `signoff run` on both, the top's hand-off views, and every own check (utilization, floorplan, four-state and scan-shift simulation, flat timing, Vt mix, clock-path slew, clock and power report); prints what passed and fails if anything did not |
+| `make tile-clock-report`, `make top-clock-report` | a level's clock arrival at every register and macro clock pin at SS and FF in both modes, its clock-tree cells, the hold-repair cells of each stage, and its power by sign-off's groups and by unit |
+| `make tile-clock-slew`, `make top-clock-slew` | the slew at every pin of a level's clock tree at SS, TT and FF in both modes, against the constraints' 89 ps clock-path limit |
 | `make flat-timing` | the top linked with the eight tiles' netlists and SPEFs, in `sta`, per corner and mode |
 | `make top-handoff` | the top's hand-off views for chip integration: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC and the whole core's threshold-voltage and leakage report, read by `scripts/check_handoff.tcl` |
-| `signoff run signoff/egcf_top_1v1.toml` | the sign-off of a level (also `egcf_tile`, and `egcf_top` for the release 1.0 top) |
+| `signoff run signoff/egcf_top.toml` | the sign-off of a level (also `egcf_tile`) |
 | `make formal-mutants` | proves the crossing timer's surviving mutant equivalent (eqy) and checks the configuration ring's to a bounded depth (sby), each beside a control that must fail; about 10 minutes on 2 cores |
 | `make release-requests` | the bench's `release_requests` run alone at every place of its sweep: 1,061 ring requests against the end of a core reset, a ring reset and both. `signoff` and `make ci` run it at every fourth place of the core reset part |
 
@@ -92,14 +93,14 @@ the release notes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL of release 1.1, one module a file |
-| `eco/` | the RTL change from release 1.0 to 1.1, which make takes back to rebuild release 1.0 |
-| `designs/` | design descriptions for sign-off: the tile, and the release 1.0 top |
+| `rtl/` | the SystemVerilog RTL, one module a file (release 1.1's, frozen for release 1.2) |
+| `eco/` | the RTL change from release 1.0 to 1.1, which `rtl/` holds |
+| `designs/` | the tile's design description for sign-off (the top's is `design.json`) |
 | `sim/` | the simulation model of the register-file macro, and models of the kit cells that the proofs and the bench scripts read |
 | `formal/` | proofs and bounded checks of the mutants that the bench leaves |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages of each level |
-| `scripts/` | the project's own checks: utilization, Vt mix, floorplan, four-state and scan-shift simulation, flat timing, hand-off views |
+| `scripts/` | the project's own checks: utilization, Vt mix, floorplan, four-state and scan-shift simulation, flat timing, clock-path slew, clock and power report, hand-off views |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `runs/` | the run table, run records and layout pictures |
