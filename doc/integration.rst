@@ -27,11 +27,12 @@ sections Resets and Where requests meet.
 Hand-off views
 ==============
 
-The views are not kept in the repository. ``make fix-handoff`` builds the
-release 1.1 top (the release 1.0 top through its Vt stage, then the patch,
-finish and GDS) and writes the files below to
-``build/egcf_top_1v1/handoff/``. ``make top-handoff`` does the same for the
-release 1.0 top in ``build/egcf_top/handoff/``. It checks them against each other and
+The views are not kept in the repository. Release 1.1's views are built at
+its release commit, 124107a, where ``make fix-handoff`` builds the release
+1.1 top (the release 1.0 top through its Vt stage, then the patch, finish
+and GDS) and writes the files below to ``build/egcf_top_1v1/handoff/``. On
+main, ``make top-handoff`` builds the views of the top in development in
+``build/egcf_top/handoff/``. It checks them against each other and
 against the database (ports, outline, keep-out, clock-to-output ordered
 from SS through TT to FF, and the Vt report's verdict), and writes
 ``manifest.txt`` with the size and SHA-256 of every view only when that

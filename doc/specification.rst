@@ -1409,28 +1409,32 @@ a review or a failing test, and its commit message gives that reason.
 
 Release 1.1 changes one module, ``egcf_config_ring``, to close design review
 A4 (see Configuration ring). ``rtl/`` holds the release 1.1 RTL, which the
-bench, coverage, mutants and ``make ci`` read. ``eco/a4_ring_request.patch``
-is the change from release 1.0, and make takes it back from a copy of
-``rtl/`` in ``build/release_1v0/rtl`` to build the release 1.0 top, which is
-the base of the functional ECO below. The tile does not change.
+bench, coverage, mutants and ``make ci`` read, and which release 1.2 keeps
+frozen. ``eco/a4_ring_request.patch`` is the change from release 1.0. Release
+1.1 patched it into the release 1.0 top with the functional ECO below; its
+release commit, 124107a, still builds it that way. On main the top is
+synthesised from ``rtl/`` with no patch stage.
 
 
-Functional ECO of release 1.1
-=============================
+Functional ECO
+==============
 
 Release 1.1 is the release 1.0 top with the configuration ring fix patched
 into its routed database, as a block already handed to chip integration is
 fixed. Every other cell keeps its place, and the tiles are release 1.0's.
+The stages stay in the flow for a later change of the same kind: the change
+is a patch in ``eco/``, named by ``ECO_PATCH``, which make applies to a copy
+of ``rtl/``, and the base is the top's database after its Vt stage.
 
-.. list-table:: ECO stages (``flow/top/release.mk``)
+.. list-table:: ECO stages (``flow/top/functional_eco.mk``)
    :header-rows: 1
    :widths: 22 78
 
    * - Target
      - What it does
    * - ``make fix-synth``
-     - Synthesises ``rtl/`` with the release's settings
-       (``build/egcf_top_1v1/synth``).
+     - Synthesises the patched copy of ``rtl/`` with the top's settings
+       (``build/egcf_top_eco/synth``).
    * - ``make fix-patch``
      - Writes both synthesised netlists flat (``flow/top/netlist_dump.tcl``)
        and compares every cone end (register and macro inputs, output ports)
@@ -1441,7 +1445,7 @@ fixed. Every other cell keeps its place, and the tiles are release 1.0's.
        starts. Registers are matched by name without the synthesis suffix
        that names their kind.
    * - ``make fix-eco``
-     - On the release 1.0 database after its threshold-voltage stage
+     - On the top's database after its threshold-voltage stage
        (``flow/top/functional_eco.tcl``): adds each new register as an SDFH
        scan flop on its partner's clock leaf and scan enable, copies the new
        cones with the database's nets at their starts, moves each cone end
@@ -1454,10 +1458,11 @@ fixed. Every other cell keeps its place, and the tiles are release 1.0's.
    * - ``make fix-final``, ``make fix-gds``
      - Fill, checks, DEF, netlist, SPEF and GDS, as the top's finish.
    * - ``make fix-signoff``
-     - ``signoff run signoff/egcf_top_1v1.toml``: the top's locked limits,
-       equivalence of the final netlist with the synthesised release 1.1
-       RTL, and a ``[frozen]`` table against the release 1.0 database that
+     - ``signoff run`` with ``FIX_CONFIG``, the change's own configuration:
+       the top's locked limits, equivalence of the final netlist with the
+       changed RTL, and a ``[frozen]`` table against the base database that
        keeps ports, pins, pin order, outline, placement and the clock tree.
+       Release 1.1's was ``signoff/egcf_top_1v1.toml`` at commit 124107a.
 
 
 Limits of the specification

@@ -19,23 +19,22 @@ mirrored pairs in the spine, and the PLL keep-out in the northeast corner.
 ## Status
 
 Release 1.1 is the current release (see *RUACANA-EGCF release 1.1 notes*).
-It fixes the configuration ring (design review A4) by a functional ECO on
-the routed release 1.0 top: the core now serves no ring request after a
-core reset until the ring side has seen that reset, so a request that the
-ring side refuses is never served and no shift is dropped. The tiles,
-ports, pins, outline, placement and clock tree are release 1.0's.
-`make signoff` from a clean checkout of commit 842911b (run 031, one
-invocation, 2 h 33 min) built the tile, the release 1.0 top and the patch,
-and gave SIGNOFF PASS for the tile (28 checks) and the patched top (31
-checks, among them `frozen` against the release 1.0 database and
-equivalence with the release 1.1 RTL). The tile's netlist, DEF and views
-have release 1.0's MD5 sums. Every own check passed on the release 1.1
-databases: utilization, floorplan, four-state simulation, scan shift
-through every chain, flat timing, the Vt mix, and the hand-off views with
-their check. `signoff run --release` passed on the tile and on the patched top (run 031's databases). The top's
-route stage now repeats on the same database (run 029), and the Vt stage
-times the shift mode as sign-off does (run 030). `signoff/pending` is
-empty; the open items are listed in the release notes.
+It was built from commit 124107a, which still builds it: `make signoff` there
+rebuilds release 1.0's top and patches the configuration ring fix into it
+(design review A4). The table below gives its figures.
+
+Release 1.2, with shorter clock trees at both levels, is in development on
+main and is not signed off. The top is now built from `rtl/`, which
+holds the ring fix, with no patch stage. In development builds (runs 037 and
+038, not clean checkouts) the tile's mean register arrival fell from 249.6 to
+146.0 ps at SS and its hold-repair cells from 324 to 4, and every clock path
+of both levels meets the new 89 ps clock slew limit. The tile's clock power
+rose from 0.82 to 1.11 mW with its SLVT clock cells, so the tile fails
+sign-off's `record` check on power. The top's hold-repair cells and setup
+margin are short of their targets. The clock-tree stages now time the shift
+mode from the committed constraints (run 035), and `make signoff` runs two
+new checks: the clock-path slew (run 036) and the clock and power report
+(run 033).
 
 | target (the specification's) | measured | where |
 |---|---|---|
