@@ -15,7 +15,7 @@ route_global $reports
 # Setup repair keeps every buffer: removing one undoes the hold repair of the tree stage on the
 # input paths. The resizer routed each net that it changed again, which took minutes for every
 # buffer at the top, so the route's parasitics are written out and read back as a SPEF, the
-# repairs work on those, and the top is routed again once the repairs are placed.
+# repairs work on those, and the nets they changed are routed again once the repairs are placed.
 # Slew keeps a fifth of the limit in hand: the first routed top, repaired to the limit here,
 # had 228 pins over it at SS once extracted.
 # Each new global route moves wires of the repaired paths: the repair met setup on the first
@@ -35,16 +35,18 @@ foreach round {1 2 3} {
   if {$round > 1 && (($setup >= -5.0 && $hold >= -2.0) || $round == 3)} {
     break
   }
+
+  # repair with the router following the changes
+  # A second full global route in one session ranked its critical nets on slacks from the
+  # previous route, which lacks every pin that the repair made, and its guides differed from run
+  # to run (run 029). The incremental route keeps every other net's guide and routes again only
+  # the nets that the repair and legalisation changed, with the router's default ranking.
+  global_route -start_incremental
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
   detailed_placement
-
-  # route again by congestion alone
-  # By default the router ranks the nets of worst slack as critical, and it reads the slacks from
-  # its previous route, which lacks every pin the repair made. On the same repaired database that
-  # route differed from run to run (1,077 of 29,159 nets in run 029), so no net is ranked here.
-  if {[catch {global_route -critical_nets_percentage 0 \
+  if {[catch {global_route -end_incremental \
       -congestion_report_file [file join $reports congestion_repair.rpt] -verbose} message]} {
     write_db [file join $reports global_route_failed.odb]
     error "route: global route after repair left overflow ($message), see congestion_repair.rpt"
