@@ -37,10 +37,13 @@ foreach round {1 2 3} {
   }
 
   # repair with the router following the changes
-  # A second full global route in one session ranked its critical nets on slacks from the
-  # previous route, which lacks every pin that the repair made, and its guides differed from run
-  # to run (run 029). The incremental route keeps every other net's guide and routes again only
-  # the nets that the repair and legalisation changed, with the router's default ranking.
+  # A second full global route in one session ranked its critical nets on slacks estimated
+  # without the pins that the repair made (EST-0026), and its guides differed from run to run
+  # (run 029). Without the ranking it still gave another route when the stage was started
+  # another way, through make or with its log through tee (runs 029, 031 and 034). The
+  # incremental route keeps every other net's guide and routes again only the nets that the
+  # repair and legalisation changed, with the router's default ranking, and it repeated in each
+  # way it was started (run 034).
   global_route -start_incremental
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
