@@ -996,15 +996,23 @@ ECO database one round took setup from 5.0 to 9.1 ps at SS, hold from -4.9
 to +3.9 ps (with the 14 ps) and the slew misses from 4 to 0, with 126 nets
 routed again and no routing violation.
 
-The top's route stage repairs on each new global route, up to three rounds,
-and routes again after each repair. Those later global routes rank no net as
-critical (``-critical_nets_percentage 0``). With the default ranking the
-router read the slacks of its previous route, which lacked every pin that
-the repair had added, and on the same repaired database its guides differed
-from run to run on 1,077 of 29,159 nets, so a rebuild gave another top.
-With the setting, three runs of the stage on one clock-tree database gave the
-same guides, SPEF, reports and routed DEF (run 029). The first global route
-keeps the default ranking, and it repeats.
+The top's route stage repairs on each new global route, up to three rounds.
+Each round runs its repair inside an incremental global route
+(``global_route -start_incremental`` and ``-end_incremental``), so only the
+nets that the repair and its legalisation changed are routed again, and
+every other net keeps the guide that the repair was timed on. The router
+keeps its default ranking of critical nets. A second full global route in
+the same session ranked its nets on slacks that it estimated without the
+pins the repair had added, and its guides differed from run to run (run
+029). Without the ranking, the full route repeated only for one way of
+starting the stage: started through make, or with its log through ``tee``,
+it gave another route from the same clock-tree database (runs 029, 031 and
+034). Three runs
+of the stage with the incremental routes on that database, two from the
+shell and one through ``make top-route``, gave the same guides, SPEF,
+reports and routed DEF. At 4 threads, setup at global route read +5.1 ps
+against -28.1 ps for the full routes, and after detailed routing -16.0 ps
+against +5.6 ps, which the timing ECO took to +12.0 ps (run 034).
 
 The port budgets count from a register that sits at the mean clock arrival.
 Every stage of the flow reads its constraints again once it has timed its
