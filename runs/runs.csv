@@ -36,3 +36,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 032,egcf_top,eco,7.2,0.0,3.1,0,0,4208.5,,"dc705e1, release 1.1 patch on run 025's top after its Vt stage (trial in a scratch folder): frozen, equiv, rtl, drc pass; recorded the figures of egcf_top_1v1"
 031,egcf_tile,signoff,3.1,0.0,6.3,0,0,3750.81,26188,"842911b, make signoff from a clean checkout: release 1.0's tile (same MD5 sums)"
 031,egcf_top,signoff,8.2,0.0,5.1,0,0,4206.7,28297,"842911b, release 1.1 (egcf_top_1v1) from a clean checkout: SIGNOFF-ALL PASS in 2 h 33 min"
+034,egcf_top,route,5.1,0.0,4.3,0,0,,27847,"3f125b8, incremental global routes in the repair rounds; N1 and N2 side by side and N3 through make, 4 threads, on run 031's clock-tree database: identical guides, SPEF, reports and DEF; after detailed route -16.0 ps setup, -16.8 ps hold at FF"
+034,egcf_top,route,-28.1,-131.5,3.9,0,0,,27932,"124107a (full reroutes without ranking), O1 at 4 threads on the same database: run 029's guides and DEF; after detailed route +5.6 ps setup, -20.2 ps hold at FF"
+034,egcf_top,route,-24.3,-73.6,3.8,0,0,,27936,"124107a, O2 through make at 4 threads on the same database: run 031's guides and DEF, not O1's"
+034,egcf_top,eco,10.9,0.0,5.1,0,0,,28302,"124107a ECO, E1 and E2 side by side at 4 threads on run 031's routed top: identical guides, SPEF and DEF, the same as run 031's ECO"
+034,egcf_top,eco,12.0,0.0,5.1,0,0,,28260,"124107a ECO, E3 at 4 threads on N1's route: two rounds (84 and 13 nets), 53.7 min"
