@@ -174,6 +174,11 @@ Open items
   it read -24.3 ps, and the timing ECO left +10.9 ps before the Vt stage.
 * The timing ECO's full reroute still uses the router's default ranking of
   critical nets; whether it repeats was not checked.
+* Run 034, after this release, found that the route stage of this release
+  repeats only when it is started the same way: on run 031's clock-tree
+  database, ``make`` gave run 031's top and a direct start of the stage
+  gave run 029's, so "repeats" above holds for one way of starting it. The
+  timing ECO's full reroute repeated in that run.
 * The ECO's rounds accept hold at or above 0 ps after their incremental
   route, with the ECO's 14 ps at the tiles' clock pins (run 031: +4.9 ps);
   sign-off read +5.1 ps.

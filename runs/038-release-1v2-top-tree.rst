@@ -69,8 +69,10 @@ What failed
 Setup after the ECO fell well short: the ECO's full reroute moved setup from
 -16.0 ps on the extracted route to -73.1 ps, and two repair rounds and the
 swap stage brought it back to +3.2 ps, against release 1.1's +8.2 ps. The
-reroute does not repeat from database to database, which the review of
-release 1.1 already found (run 034). Hold repair took 1,431 cells against
+reroute repeats on one database (run 034), but it throws away the route that
+the route stage repaired: on release 1.1's tree, run 034's new route lost
+57.6 ps to it as well. This build used the route stage before run 034's
+change. Hold repair took 1,431 cells against
 1,354, and most of them serve the inputs that count from the mean arrival
 and the paths into the tiles behind the 40 ps lag, which the shorter tree
 does not change. This is the first attempt at the hold-cell and cell-count
