@@ -46,22 +46,42 @@ started 27 ps further from setup, so the lag stays.
 Build
 -----
 
-``make THREADS=8 top-gds`` (about 75 minutes), then the top's sign-off.
+``make THREADS=8 top-gds`` (about 75 minutes), then ``signoff run
+signoff/egcf_top.toml -j 6``, ``make top-clock-report``, ``make
+top-clock-slew``, ``scripts/flat_timing.sh`` and ``make top-handoff``.
+The report is ``runs/egcf_top_clock_report_038.txt`` (release 1.1:
+``runs/egcf_top_clock_report_1v1.txt``).
 
-=====================================  ============  ============
-Figure                                 Release 1.1   This build
-=====================================  ============  ============
-register mean arrival at the tree      600 ps        456.4 ps
-stage, SS / FF (placement)             / 361         / 294.6
-setup at global route                  -24.3 ps      -27.0 ps
-setup after the ECO's reroute          -4.4 ps       -73.1 ps
+=========================================  =============  =============
+Figure (sign-off unless noted)             Release 1.1    This build
+=========================================  =============  =============
+register mean arrival, SS / FF             524.8 / 314.8  436.5 / 284.4
+tiles' registers (pin and ``.clock``), SS  582.0          451.3
+register mean at the tree stage, SS        600            456.4
+(placement)
+setup at global route                      -24.3 ps       -27.0 ps
+setup after the ECO's reroute              -4.4 ps        -73.1 ps
 (extracted, before its rounds)
-setup after the ECO's rounds           +10.9 ps      -10.6 ps
-setup after the swap stage             +8.2 ps       +3.2 ps
-hold-repair cells: tree, shift,        980, 24,      906, 73,
-route, ECO                             65, 285       254, 198
-routed cells                           28,297        28,362
-=====================================  ============  ============
+setup after the ECO's rounds               +10.9 ps       -10.6 ps
+setup / hold WNS                           +8.2 / +5.1    +3.2 / +5.0
+flat timing, setup SS / hold FF            +5.1 / +4.3    +5.1 / +5.0
+hold-repair cells: tree, shift, route,     980, 24, 65,   906, 73, 254,
+ECO (clock report)                         285: 1,354     198: 1,431
+clock tree cells                           470            464
+clock-path slew, worst at SS (check)       164.9 ps       81.7 ps
+clock power, mW                            4.370          6.310
+power, mW                                  125.9          129.8
+static drop, VDD / VSS                     1.17% / 1.40%  not read /
+                                                          1.62%
+routed cells                               28,297         28,362
+=========================================  =============  =============
+
+Sign-off gave 27 passes and fails ``ir`` (VSS drops 1.62% at
+``clock_macro_tap3_7`` by the register files, over the top's 1.5%),
+``levels`` (the tile's sign-off fails ``record``) and ``record`` (power,
+and 1,432 excepted endpoints against 1,428). DRC passed on its 219
+windows. The clock-slew check passes at every corner and mode, flat timing
+passes, and the hand-off views were built and agree.
 
 What failed
 -----------
@@ -75,5 +95,11 @@ the route stage repaired: on release 1.1's tree, run 034's new route lost
 change. Hold repair took 1,431 cells against
 1,354, and most of them serve the inputs that count from the mean arrival
 and the paths into the tiles behind the 40 ps lag, which the shorter tree
-does not change. This is the first attempt at the hold-cell and cell-count
-targets.
+does not change. The clock tree's power rose from 4.37 to 6.31 mW, all of it
+in the SLVT cells' internal power (1.93 to 3.59 mW), and the tiles' from
+32.5 to 34.5 mW, so the top draws 3.9 mW more. The VSS drop is new and sits
+by the register files' taps. This is the first attempt at the hold-cell,
+cell-count and power targets.
+
+Not checked: the Vt mix and leakage before and after the Vt stage, the scan
+shift simulation and the floorplan check of this build.

@@ -48,3 +48,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 036,egcf_tile,clock slew,,,,,,,,"a69678d clock-path slew on run 031's tile with a 90 ps test limit: worst 76.7 ps at SS (clock_branch_0/A), passes every corner and mode"
 036,egcf_top,clock slew,,,,,,,,"a69678d clock-path slew on run 031's release 1.1 top with a 90 ps test limit: worst 164.9 ps at SS (clock_core_trunk_0/A), 16 pins over; 2 clock pins without extracted wire"
 037,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,,"ec9dd41, release 1.2 tile tree (three SLVT stages) in a development build: mean arrival 146.0 ps SS, 4 hold cells, clock power 1.114 mW; record fails on power (4.3117 mW)"
+038,egcf_top,signoff,3.2,0.0,5.0,0,0,4228.7,28362,"74f0f52, release 1.2 top tree (SLVT, 60 um repeaters) on run 037's tile in a development build: mean arrival 436.5 ps SS, 1431 hold cells, clock power 6.310 mW, power 129.85 mW; ir (VSS 1.62%), levels and record fail"

@@ -148,9 +148,10 @@ if {$part eq "structure"} {
 
   # sort an instance into its first-pass bucket, or "repair" for a repair cell
   # Names follow the flow: OpenROAD's repair cells (place, wire, input, ...),
-  # hold buffers, the tree's clock_ cells and Yosys's _N_ and $_ names for
-  # the level's own logic outside the units.
-  set repair_pattern {^((place|wire|load_slew|input|output|rebuffer|split|clone)[0-9]+|scan_en_port_buffer[0-9]*)$}
+  # the timing ECO's slew repeaters (eco_slew_), hold buffers, the tree's
+  # clock_ cells and Yosys's _N_ and $_ names for the level's own logic
+  # outside the units.
+  set repair_pattern {^((place|wire|load_slew|input|output|rebuffer|split|clone|eco_slew_)[0-9]+|scan_en_port_buffer[0-9]*)$}
   proc first_bucket {inst} {
     set master [$inst getMaster]
     set name [plain [$inst getName]]

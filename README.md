@@ -24,17 +24,31 @@ rebuilds release 1.0's top and patches the configuration ring fix into it
 (design review A4). The table below gives its figures.
 
 Release 1.2, with shorter clock trees at both levels, is in development on
-main and is not signed off. The top is now built from `rtl/`, which
-holds the ring fix, with no patch stage. In development builds (runs 037 and
-038, not clean checkouts) the tile's mean register arrival fell from 249.6 to
-146.0 ps at SS and its hold-repair cells from 324 to 4, and every clock path
-of both levels meets the new 89 ps clock slew limit. The tile's clock power
-rose from 0.82 to 1.11 mW with its SLVT clock cells, so the tile fails
-sign-off's `record` check on power. The top's hold-repair cells and setup
-margin are short of their targets. The clock-tree stages now time the shift
-mode from the committed constraints (run 035), and `make signoff` runs two
-new checks: the clock-path slew (run 036) and the clock and power report
-(run 033).
+main and is not signed off. The top is now built from `rtl/`, which holds
+the ring fix, with no patch stage. Both levels' trees are three stages of
+SLVT clock cells below their roots. In development builds (runs 037 and 038,
+not clean checkouts) against release 1.1:
+
+| figure (sign-off unless noted) | release 1.1 | release 1.2 build | target |
+|---|---|---|---|
+| tile mean register arrival, SS | 249.6 ps | 146.0 ps | at most 150 ps |
+| top mean register arrival, SS | 524.8 ps | 436.5 ps | at most 445 ps |
+| hold-repair cells, tile / top (clock report) | 324 / 1,354 | 4 / 1,431 | half of release 1.1's |
+| clock power, tile / top | 0.822 / 4.370 mW | 1.114 / 6.310 mW | 20% lower |
+| power, tile / top | 4.06 / 125.9 mW | 4.31 / 129.8 mW | not higher |
+| setup / hold WNS, tile | +3.1 / +6.3 ps | +5.1 / +7.6 ps | not lower |
+| setup / hold WNS, top | +8.2 / +5.1 ps | +3.2 / +5.0 ps | not lower |
+| flat timing, setup SS / hold FF | +5.1 / +4.3 ps | +5.1 / +5.0 ps | not lower |
+| clock-path slew at 89 ps, every pin, corner and mode | no limit | both levels pass | met |
+| routed cells, top | 28,297 | 28,362 | not more |
+
+The SLVT clock cells shortened the trees but raised their internal power,
+so both levels fail sign-off's `record` check on power, and the top's VSS
+drop (1.62%) is over its 1.5%. The clock-tree stages now time the shift mode
+from the committed constraints (run 035), the top route's repair rounds
+route only the nets they change and repeat (run 034), and `make signoff`
+runs two new checks: the clock-path slew (run 036) and the clock and power
+report (run 033). The table below is release 1.1's.
 
 | target (the specification's) | measured | where |
 |---|---|---|
