@@ -7,6 +7,7 @@ reviewers who had no part in it. They worked concrete cases through it and
 reported the faults they could show, R1 to R11 below. A second review of the
 changed crossing timer, configuration ring and resets found S1 to S5. Every
 fix is now part of *RUACANA-EGCF specification* and *RUACANA-EGCF interface*.
+A review of release 1.1's implementation found C1 to C3.
 
 The tests are runs of the top-level testbench: ``+test=workload`` and the
 directed runs ``ties``, ``saturation``, ``alignment``, ``late``,
@@ -246,6 +247,26 @@ cycles late must arrive with no stale flag and intact data.
        On the ring of release 1.0 the whole sweep fails 102 requests (94
        opened one ring edge after the core logic left reset, 8 while it
        was in reset).
+   * - C1
+     - Release 1.1's top route repeated because the global routes of its
+       repair rounds ranked no critical nets, and on one database setup at
+       global route was 8 ps worse than with the ranking (-28.1 against
+       -19.9 ps). Started through make and directly, the stage also gave
+       two different tops from one clock-tree database (-24.3 and -28.1 ps).
+     - minor
+     - Each repair round routes only the nets that it changed again, in an
+       incremental global route, and the router keeps its default ranking.
+     - run 034: three runs of the stage on one database (two direct, one
+       through make) with identical guides, SPEF and routed DEF; +5.1 ps at
+       global route
+   * - C2
+     - Whether the timing ECO's full reroute repeats was not known.
+     - minor
+     - None needed: two runs on one database gave identical guides, SPEF and
+       DEF. The reroute can still lose much of the route stage's repair
+       (-57.6 ps after it on run 034's new route, -73.1 ps in run 038), which
+       its repair rounds take back.
+     - run 034 (E1, E2, E3), run 038
    * - C3
      - Release 1.1's clock-tree stages timed the shift mode through an
        override that moved the constraints' case analysis on ``scan_en``

@@ -497,20 +497,25 @@ at TT against 2.53 fJ for an RVT BUFx12, so the tile's clock power rose from
 0.82 to 1.11 mW (run 037).
 
 The top's tree is built by ``flow/top/cts.tcl``. A pin buffer at the head of
-the channel between the middle and east tiles drives the registers' root and the tiles' group buffers.
-The registers' root stands at the centre of five trunks, and below each
-trunk the tile's own four levels follow (clock gate or branch buffer,
-regional buffer, leaf buffer of up to 24 flops within 40 um). One group
-buffer for each row of tiles drives a tap buffer by each tile's clock pin,
-and the register files hang on the registers' root through taps of their
-own. Wires longer than 140 um get repeaters, and every chain from the pin
+the channel between the middle and east tiles drives the registers' root and
+the tiles' group buffers. The registers' root stands at the centre of its
+trunks. Below each trunk is a clock gate, which drives its leaves, or a
+regional buffer of the free flops, which drives up to eight leaves, and each
+leaf is a BUFx16f of up to 28 flops within 40 um. Every tree cell is SLVT.
+One group buffer for each row of tiles drives a tap buffer by each tile's
+clock pin, and the register files hang on the registers' root through taps
+of their own. Wires longer than 60 um get repeaters, since the root's net
+reached 165 ps of slew at SS with 140 um, and every chain from the pin
 buffer runs down the channel and turns on a repeater, so that no clock wire
-crosses a tile. The top's long wires do not speed up at FF as its cells do,
-so no tap can meet its target at both corners. Each tap therefore gets BUFx2
-delay buffers until its misses at SS and FF are equal and opposite, and the
-registers' root gets them when a tile's tap comes too late. The register
-files' taps aim 60 ps ahead of the registers at SS and 35 ps at FF. The register
-mean arrival is 640 ps at SS and 380 ps at FF with placement parasitics (run 014).
+crosses a tile. The regions are balanced with BUFx2 delay buffers on the
+mean of their arrivals at SS and FF, because the far regions' wires do not
+speed up at FF as the cells do. For the same reason no tap can meet its
+target at both corners. Each tap therefore gets delay buffers until its
+misses at SS and FF are equal and opposite, and the registers' root gets
+them when a tile's tap comes too late. The register files' taps aim 60 ps
+ahead of the registers at SS and 35 ps at FF. In run 038 the registers' mean
+arrival was 436.5 ps at SS and 284.4 ps at FF (release 1.1: 524.8 and
+314.8 ps), and the tiles' registers 451.3 ps at SS.
 
 Signals that cross between the two clocks are listed below. There are no
 others.

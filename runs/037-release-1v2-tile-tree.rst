@@ -88,9 +88,30 @@ fJ for the RVT BUFx12 it replaced, and 233 of them are leaves or regional
 buffers. Leakage rose from 5 to 25 uW. So the tree meets the insertion
 target and the hold-cell target and misses both power targets, and the
 tile's sign-off fails ``record``. This is the first attempt at the power
-targets. The next one keeps the three stages and the cluster and takes the
-leaves back to a lower-energy cell (BUFx12f in LVT takes 2.86 fJ at a delay
-close to the SLVT BUFx16f's), with fewer leaves.
+targets.
+
+The same tree built in each flavour on the placed tile, with OpenSTA's
+report_power at TT on placement parasitics and a default activity (a probe
+script, not kept; its clock group reads 36% over release 1.1's tree, as
+sign-off's does):
+
+=============================  ==============  ======================
+Tree                           Mean, SS (ps)   Clock group (relative)
+=============================  ==============  ======================
+release 1.1                    290.2           1.00
+build 3's tree in RVT          246.8           1.13
+build 3's tree in LVT          194.5           1.19
+build 3's tree in SLVT         165.9           1.36
+=============================  ==============  ======================
+
+Even in RVT the new tree draws more than release 1.1's: its leaves are
+BUFx16f and its gates' nets run from the cluster out to their regional
+buffers, so both the cells' internal power and the clock wire grow. The
+insertion and the clock power pull this tree in opposite directions, and the
+next attempt has to take power into the tree's design: smaller leaf cells
+(BUFx12f in LVT takes 2.86 fJ a cycle at a delay close to the SLVT
+BUFx16f's), fewer leaves, and regional buffers by their leaves, keeping SLVT
+for the few cells above them.
 
 Not checked: the routed cell count, the utilization and the Vt mix of these
 builds, and the tile inside the top (flat timing).
