@@ -102,7 +102,16 @@ release 1.1                    290.2           1.00
 build 3's tree in RVT          246.8           1.13
 build 3's tree in LVT          194.5           1.19
 build 3's tree in SLVT         165.9           1.36
+SLVT, leaves LVT BUFx12f       169.3           1.14
+SLVT, leaves and regional      173.5           1.07
+buffers LVT BUFx12f
+SLVT, leaves RVT BUFx12 of 24  184.3           1.13
 =============================  ==============  ======================
+
+The clock group's switching part alone (0.62 of release 1.1's whole group
+in these units) is above release 1.1's: BUFx12f and BUFx16f leaves have
+twice the input capacitance of BUFx12, about 250 fF more on the gates' and
+regional buffers' nets.
 
 Even in RVT the new tree draws more than release 1.1's: its leaves are
 BUFx16f and its gates' nets run from the cluster out to their regional
