@@ -41,7 +41,8 @@ leaves of their own, one stage higher, and held them 30 ps ahead of the mean.
 Their inputs then met hold, but the paths from them to the next registers
 did not, and hold repair grew by half, so the trial was dropped. Without the
 tiles' 40 ps lag the taps set the registers' mean 21 ps later and the stage
-started 27 ps further from setup, so the lag stays.
+started 27 ps further from setup (-41.3 against -14.2 ps before its repair),
+so the lag stays.
 
 Build
 -----
