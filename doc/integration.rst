@@ -62,9 +62,9 @@ simulation you also need the tile's netlist
 Outline, keep-out and layers
 ============================
 
-The outline follows from the tile. Three columns of 114.48 um tiles with two
+The outline follows from the tile. Three columns of 116.64 um tiles with two
 12 um channels and a 6 um margin at each side give a width of
-2 x 6 + 3 x 114.48 + 2 x 12 = 379.44 um, and the height is the width
+2 x 6 + 3 x 116.64 + 2 x 12 = 385.92 um, and the height is the width
 divided by 1.4. The keep-out starts at three quarters of the width and two
 thirds of the height, as the floorplan script computes it, and reaches the
 northeast corner.
@@ -72,9 +72,9 @@ northeast corner.
 =============================  ===========================================
 Item                           Value (um)
 =============================  ===========================================
-Outline                        379.44 x 271.03 (271.029 in the LEF)
-Keep-out, lower left corner    x = 284.580, y = 180.686
-Keep-out, size                 94.86 x 90.34
+Outline                        385.92 x 275.66
+Keep-out, lower left corner    x = 289.44, y = 183.77
+Keep-out, size                 96.48 x 91.89
 =============================  ===========================================
 
 The keep-out holds no cell, no macro and no wire of the block on M1 to M7,
@@ -108,11 +108,11 @@ each pin's exact position and layer from the LEF.
 ==========================  =====  ===========================  ====
 Group                       Edge   Span (um)                    Pins
 ==========================  =====  ===========================  ====
-Supercell input             west   y = 133.48 to 206.79         380
-Trigger-object output       east   y = 133.48 to 179.69         66
-Configuration ring          north  x = 247.96 to 277.58         7
-Core clock and reset        north  x = 278.58 to 283.58         2
-Scan                        south  x = 6.00 to 373.44           41
+Supercell input             west   y = 135.64 to 210.34         380
+Trigger-object output       east   y = 135.64 to 182.77         66
+Configuration ring          north  x = 252.28 to 282.44         7
+Core clock and reset        north  x = 283.44 to 288.44         2
+Scan                        south  x = 6.00 to 379.92           41
 ==========================  =====  ===========================  ====
 
 =====================================  ======  ====  =====  ======  ===========================
@@ -222,10 +222,9 @@ First edge that acts on an input         edge 5 after the rise    edge 5 after t
 Outputs while in reset                   ``tob_*`` zero           ``ring_dout`` zero
 =======================================  =======================  =======================
 
-The lengths are derived in the specification, section Resets. The 16
-cycles let the ring side see the core reset for any ``ring_clk`` period up
-to about 15.9 ns, so if you run ``ring_clk`` slower, hold ``core_rst_n`` low
-for at least one ``ring_clk`` period as well. The edge counts and what each
+The lengths are derived in the specification, section Resets. Hold
+``core_rst_n`` low for 16 ``core_clk`` cycles and for at least one
+``ring_clk`` period. Sixteen cycles cover ring periods up to 14.2 ns. The edge counts and what each
 reset clears are given in *RUACANA-EGCF interface*, section Resets. In shift
 mode ``scan_en`` holds both synchronizers out of reset, so the reset pins
 have no effect while it is high.

@@ -369,8 +369,13 @@ beat 0.
      - Unlocked, crossing number 0.
 
 A crossing is in flight from its first accepted start until the last word of
-its frame has left. The launch decision for a phase point is made once cycle
-P + 3 has passed. A launched crossing gets the next crossing number, a 12-bit
+its frame has left. A start sampled at the edge after the one that puts the
+last crossing's 17th word on ``tob_*`` still finds that crossing in flight,
+and a start sampled one edge later finds the timer unlocked. The launch
+decision for a phase point is made once cycle P + 3 has passed. A start in
+cycle P + 4 or later comes after the launch decision for P. Its alignment flag
+goes to the header of the next crossing launched, and the gearbox labels it
+with that crossing's number. A launched crossing gets the next crossing number, a 12-bit
 count of launched crossings that wraps at 4,096.
 
 The accepted mask of a crossing is the set of streams accepted for it. All 16
@@ -550,8 +555,9 @@ In general the coefficient of working point w and variable v (0 Reta, 1 Rhad,
    * - Bits
      - Field
    * - 1:0
-     - Outcome of the last request (see below). Written when a request
-       closes, 00 after a ring reset.
+     - Outcome of the last request (see below). Written by the edge at
+       which the request closes, up to two edges before it (at the opening
+       edge when refused at once), and 00 after a ring reset.
    * - 4:2
      - ``WORKING_POINTS``.
    * - 14:5
@@ -598,10 +604,14 @@ is open, ``ring_din``, ``ring_shift``, ``ring_update`` and ``ring_capture``
 are ignored and the ring does not change. A request opened at edge k closes no
 later than edge k + 9, so you wait 10 cycles and act again at edge k + 10 or
 later. When it closes the outcome is in bits 1 and 0, and ``ring_dout`` shows
-bit 0 of it at once.
+bit 0 of it at once. ``ring_clk`` may stop and restart outside a reset, also
+with a request open. The core side goes on, and an open request closes once
+``ring_clk`` runs again.
 
-An update is done when the input has been idle (no ``sc_valid`` on any
-stream) for at least 100 core cycles and no crossing is in flight. The active
+An update is done when no ``sc_valid`` was sampled high at the 100
+``core_clk`` edges before the first ``core_clk`` edge after the ``ring_clk``
+edge that opens the request, and no crossing is in flight then. After a core
+reset those 100 edges begin at edge 4 after the rise. The active
 configuration then becomes ``ring[RING_BITS-1:32]`` as it was when the request
 opened, ``cfg_enable`` is set and the outcome is 01. The rest of the ring is
 unchanged. Otherwise the update is refused (10) and nothing changes.
@@ -640,7 +650,8 @@ recovery time met at that edge (one edge later otherwise).
      - ``core_rst_n``
      - ``ring_rst_n``
    * - Minimum low time
-     - 16 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles and at least one ``ring_clk`` period (16
+       cycles cover ring periods up to 14.2 ns)
      - 4 ``ring_clk`` cycles
    * - Logic cleared
      - At edge 3 after the fall
@@ -674,7 +685,7 @@ recovery time met at that edge (one edge later otherwise).
 A beat sampled at edge 5 after ``core_rst_n`` rises is the first that counts,
 and a ring input sampled at edge 5 after ``ring_rst_n`` rises is the first
 that acts. After a core reset an update is refused until the input has been
-idle for 100 core cycles, counted from the end of the reset, while a capture
+idle for 100 core cycles, counted from edge 4 after the rise, while a capture
 is done as soon as the ring side no longer sees the reset.
 
 A tile follows ``core_rst`` one edge after its pin register samples it. While

@@ -40,8 +40,9 @@ For every crossing the design does the following:
 5. The output packer sends one frame of 17 words per crossing.
 
 A new crossing is taken every 28 cycles without stall, whatever the number of
-working points. The delay from a crossing's first supercell to the last word
-of its frame is the same for every crossing and at most 100 cycles.
+working points. The delay from a crossing's phase point to the last word of
+its frame is the same for every crossing and at most 100 cycles, also when it
+is counted from a stream that starts three cycles early.
 
 .. list-table:: Names
    :header-rows: 1
@@ -607,12 +608,19 @@ configuration are not affected otherwise.
        10 ns clock, so the synchronized reset must be high longer than one
        ``ring_clk`` period plus the flop's setup and hold
      - 12 (10.7 ns), so L >= 10
+   * - The core waits for the echo of its reset from the ring side, so a
+       reset must outlast the echo of the gap before it
+     - at least one ``ring_clk`` period
    * - Specification
-     - ``core_rst_n`` low for at least 16 cycles
+     - ``core_rst_n`` low for at least 16 cycles and at least one
+       ``ring_clk`` period
 
 Sixteen cycles hold the synchronized reset high for at least 18 cycles
-(16.0 ns), so the ring side sees it at one edge at least for any ``ring_clk``
-period up to about 15.9 ns.
+(16.0 ns). Allowing one more cycle for the echo's synchronizer, that covers
+any ``ring_clk`` period up to 16 x 891 ps = 14.2 ns. Two resets close
+together then cannot leave the core waiting on the echo of the first while
+the ring side has seen the second. With a slower ``ring_clk``, the reset must
+also be at least one ``ring_clk`` period long.
 
 .. list-table:: Minimum ring reset length
    :header-rows: 1
@@ -812,19 +820,19 @@ and 187 M7 tracks.
      - Layers
    * - West
      - ``sc_data`` (360), ``sc_valid`` (10), ``sc_start`` (10), all at the
-       spine's west end (y = 132.48 to 207.79)
+       spine's west end (y = 135.64 to 210.34)
      - 380
      - M4, M6
    * - East
      - ``tob_data`` (64), ``tob_valid``, ``tob_frame``, at the spine's east
-       end (y = 132.48 to 180.69)
+       end (y = 135.64 to 182.77)
      - 66
      - M4, M6
    * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_shift``,
        ``ring_capture``, ``ring_update``, ``ring_dout`` above the ring logic,
        and ``core_clk``, ``core_rst_n`` next to the keep-out, all west of
-       x = 284.58
+       x = 289.44
      - 9
      - M5, M7
    * - South
@@ -1386,8 +1394,9 @@ words, and the next use of the slot is 112 cycles later.
      - Cycle
    * - Beat 0 of an aligned crossing at the pins
      - 0
-   * - Launch decision, after the window closes at 3
-     - 4 or 5
+   * - Launch decision, with the starts of cycle 4, which count for the
+       next crossing
+     - 5
    * - First SRAM read (word 0)
      - 11
    * - Word 0 at the tiles' input pins (B\ :sub:`0`)
