@@ -2,18 +2,18 @@ name,figure,value
 egcf_tile,bench_frame_interval_cycles,28
 egcf_tile,bench_latency_cycles,76
 egcf_tile,bench_latency_spread_cycles,0
-egcf_tile,cell_area_um2,3750.81
+egcf_tile,cell_area_um2,3733.25
 egcf_tile,core_area_um2,6614.65
 egcf_tile,die_area_um2,6802.44
 egcf_tile,excepted_endpoints,2
 egcf_tile,exceptions,3
-egcf_tile,hold_slack_ns,0.006281
+egcf_tile,hold_slack_ns,0.007613
 egcf_tile,period_ns,0.891
-egcf_tile,power_mw,4.06136
-egcf_tile,setup_slack_ns,0.003115
+egcf_tile,power_mw,4.3117
+egcf_tile,setup_slack_ns,0.005066
 egcf_tile,synth_cells,25887
 egcf_tile,timed_endpoints,14310
-egcf_tile,wire_length_um,112310
+egcf_tile,wire_length_um,112055
 egcf_top,bench_frame_interval_cycles,28
 egcf_top,bench_latency_cycles,76
 egcf_top,bench_latency_spread_cycles,0
