@@ -22,6 +22,8 @@ module egcf_crossing_timer
   localparam int DECISION_PHASE = TOLERANCE + 1;
   localparam int LAST_PHASE = CROSSING_CYCLES - 1;
   localparam int EARLIEST_PHASE = CROSSING_CYCLES - TOLERANCE;
+  localparam int FIRST_LEAVE_PHASE = DECISION_PHASE + TOLERANCE;
+  localparam int LAST_LEAVE_PHASE = EARLIEST_PHASE - 1;
   localparam int PHASE_BITS = 5;
   localparam int COUNT_BITS = 4;
   localparam int FLIGHT_BITS = 3;
@@ -29,6 +31,7 @@ module egcf_crossing_timer
 
   logic [CROSSING_NUMBER_BITS-1:0] next_number;
   logic locked;
+  logic leaving;
   logic [PHASE_BITS-1:0] phase;
   logic [STREAMS-1:0] history_1;
   logic [STREAMS-1:0] history_2;
@@ -41,12 +44,18 @@ module egcf_crossing_timer
 
   logic [STREAMS-1:0] window;
   logic [COUNT_BITS-1:0] window_streams;
+  logic majority;
   logic lock_now;
+  logic leave_phase;
+  logic leave_now;
   logic in_tolerance;
+  logic accepting;
+  logic [STREAMS-1:0] outside;
   logic [STREAMS-1:0] accept_now;
   logic [STREAMS-1:0] reject_now;
   logic decision;
   logic launch_now;
+  logic nothing_pending;
   logic unlock_now;
   logic input_idle;
 
@@ -64,20 +73,30 @@ module egcf_crossing_timer
     end
   end
 
+  assign majority = (window_streams >= COUNT_BITS'(LOCK_STREAMS));
+
   // lock on a majority whose oldest start leaves the window now
-  assign lock_now = ~locked & (|history_3) & (window_streams >= COUNT_BITS'(LOCK_STREAMS));
+  assign lock_now = ~locked & (|history_3) & majority;
+
+  // leave the phase when a majority starts outside its tolerance
+  // The count is judged only at phases 7 to 24. From phase 7 the history holds no start from
+  // before the lock, and up to phase 24 this step's own starts are outside the tolerance.
+  assign leave_phase = (phase >= PHASE_BITS'(FIRST_LEAVE_PHASE)) & (phase <= PHASE_BITS'(LAST_LEAVE_PHASE));
+  assign leave_now = locked & leave_phase & majority;
 
   // sort the starts of a locked timer
   assign in_tolerance = (phase >= PHASE_BITS'(EARLIEST_PHASE)) | (phase <= PHASE_BITS'(TOLERANCE));
-  assign accept_now = (locked & in_tolerance) ? beat_start : '0;
-  assign reject_now = ((locked & ~in_tolerance) ? beat_start : '0) | oldest_rejected;
+  assign accepting = locked & in_tolerance & ~leaving;
+  assign accept_now = accepting ? beat_start : '0;
+  assign reject_now = ((locked & ~accepting) ? beat_start : '0) | oldest_rejected;
 
   // launch after the window
   assign decision = locked & (phase == PHASE_BITS'(DECISION_PHASE));
   assign launch_now = decision & (|accepted);
 
   // unlock when nothing is in flight or pending
-  assign unlock_now = locked & (in_flight == '0) & ~(|accepted) & ~(|accept_now);
+  assign nothing_pending = locked & (in_flight == '0) & ~(|accepted);
+  assign unlock_now = nothing_pending & ~(|accept_now);
 
   // lock state and phase
   always_ff @(posedge clock) begin
@@ -95,18 +114,37 @@ module egcf_crossing_timer
     end
   end
 
-  // starts seen while unlocked
-  // A start that leaves the window without a lock is rejected in the next step.
+  // stop accepting until the crossings in flight have left
   always_ff @(posedge clock) begin
-    if (reset | locked) begin
+    if (reset | unlock_now) begin
+      leaving <= 1'b0;
+    end else if (leave_now) begin
+      leaving <= 1'b1;
+    end
+  end
+
+  // keep the starts of the last three cycles, while locked only those outside the tolerance
+  // The history is also emptied when a start is accepted with nothing in flight. Such a step is
+  // inside the tolerance, so no majority outside it is lost, and the clear does not wait for the starts.
+  assign outside = (locked & in_tolerance) ? '0 : beat_start;
+
+  always_ff @(posedge clock) begin
+    if (reset | nothing_pending) begin
       history_1 <= '0;
       history_2 <= '0;
       history_3 <= '0;
-      oldest_rejected <= '0;
     end else begin
-      history_1 <= beat_start;
+      history_1 <= outside;
       history_2 <= history_1;
       history_3 <= history_2;
+    end
+  end
+
+  // reject a start that leaves the window without a lock
+  always_ff @(posedge clock) begin
+    if (reset | locked) begin
+      oldest_rejected <= '0;
+    end else begin
       oldest_rejected <= lock_now ? '0 : history_3;
     end
   end
