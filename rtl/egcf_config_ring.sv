@@ -32,6 +32,7 @@ module egcf_config_ring
   logic [RING_BITS-1:2] ring_upper;
   logic request;
   logic request_capture;
+  logic capture_loaded;
   logic acknowledge_seen;
   logic core_reset_seen;
   logic busy;
@@ -60,6 +61,8 @@ module egcf_config_ring
   logic take_update;
   logic refuse;
   logic commit;
+  logic capture_closed;
+  logic capture_lost;
   logic holding_enable;
   logic holding_clock;
   logic active_enable;
@@ -121,6 +124,17 @@ module egcf_config_ring
   always_ff @(posedge ring_clock) begin
     if (open_update | open_capture) begin
       request_capture <= open_capture;
+    end
+  end
+
+  // mark a capture that the ring loaded
+  // The flag has no reset and holds until the next request opens, so a ring reset cannot change
+  // it while the core reads it after the request has fallen.
+  always_ff @(posedge ring_clock) begin
+    if (open_update | open_capture) begin
+      capture_loaded <= 1'b0;
+    end else if (load_now & ~ring_reset) begin
+      capture_loaded <= 1'b1;
     end
   end
 
@@ -254,7 +268,13 @@ module egcf_config_ring
     end
   end
 
+  // find a capture that closed without its load
+  assign capture_closed = acknowledge & ~request_seen & request_capture;
+  assign capture_lost = capture_closed & ~capture_loaded;
+
   // sticky flags, cleared by a capture
+  // The copy clears them, and a capture that the ring side did not load sets the copied flags
+  // again from the holding register, so only a loaded capture clears a flag.
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       sticky_alignment <= '0;
@@ -262,6 +282,9 @@ module egcf_config_ring
     end else if (take_capture) begin
       sticky_alignment <= alignment_event;
       sticky_stale <= stale_event;
+    end else if (capture_lost) begin
+      sticky_alignment <= sticky_alignment | alignment_event | holding_status[STREAMS-1:0];
+      sticky_stale <= sticky_stale | stale_event | holding_status[2*STREAMS-1:STREAMS];
     end else begin
       sticky_alignment <= sticky_alignment | alignment_event;
       sticky_stale <= sticky_stale | stale_event;

@@ -89,6 +89,11 @@ scheme = "qualified"
 from = ["u_config.ring_upper", "u_config.request_capture"]
 reason = "held still while the request is open; the core copies them only after the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.capture_loaded"]
+reason = "written at the ring edge that lowers the request and held until the next request opens, after the acknowledge has fallen; the core reads it only once the synchronized request has fallen"
+
 # bumps on a 40 um pitch per rail, fed on the M9 straps under each 16 um pad (flow/top/bumps.tcl)
 [power]
 sources.VDD = [
