@@ -247,6 +247,31 @@ cycles late must arrive with no stale flag and intact data.
        On the ring of release 1.0 the whole sweep fails 102 requests (94
        opened one ring edge after the core logic left reset, 8 while it
        was in reset).
+   * - A5
+     - One stream left on the old phase held the timer. After a lock on all
+       ten streams at P, stream 0 went on starting at P + 28k and streams 1
+       to 9 moved to P + 28k + 14. Every crossing was launched on stream 0
+       alone, so a crossing was always in flight, the timer never unlocked,
+       and the nine streams were rejected, flagged and zeroed in every frame.
+     - serious
+     - While locked, the timer also counts the streams that start more than
+       3 cycles from every phase point. When 6 or more start within four
+       cycles, it accepts no further start, the crossings in flight drain,
+       and it unlocks and locks on the majority by the lock rule, at most 84
+       cycles after the majority's first start at its new phase. The stream
+       left behind is rejected, as at lock (S3).
+     - ``relock_majority``
+   * - A6
+     - A ring reset cut a capture after the core had copied the status and
+       cleared the sticky flags, and before the ring side loaded the copy.
+       The capture closed with outcome 00, and the next capture read a
+       rejected start's alignment flag as 0.
+     - minor
+     - The ring side sets a loaded flag at the edge that loads a capture,
+       and the core reads it when it sees the request fall. A capture that
+       was not loaded sets the copied flags again, so only a loaded capture
+       clears a flag, and a flag set after the copy is kept.
+     - ``ring_reset_capture``
    * - C1
      - Release 1.1's top route repeated because the global routes of its
        repair rounds ranked no critical nets, and on one database setup at

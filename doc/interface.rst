@@ -354,14 +354,24 @@ beat 0.
        window
      - Rejected. Without a lock nothing is launched.
    * - Locked, a start within 3 cycles of a phase point P + 28k
-     - Accepted for that phase point's crossing.
+     - Accepted for that phase point's crossing, unless the timer is leaving
+       its phase.
    * - Locked, any other start, a repeated start in mid-crossing included
      - Rejected. The stream's beat count still restarts.
    * - Locked, no accepted start within 3 cycles of a phase point
      - No crossing, no frame, no flag. The crossing number is not advanced.
-   * - Locked, the whole input moves to a new phase
-     - Every start is rejected until no crossing is in flight, about three
-       crossing periods after the last launch, and the timer then relocks.
+   * - Locked, at least 6 different streams start within four cycles, each
+       more than 3 cycles from every phase point (a majority or the whole
+       input moves to a new phase)
+     - The timer leaves its phase. Every start from the next phase point's
+       window on is rejected, and nothing more is launched. The timer
+       unlocks after the 17th word of the last launched crossing's frame, so
+       a start in cycle P\ :sub:`L` + 77 or later (P\ :sub:`L` being that
+       crossing's phase point) meets the unlocked timer, which locks by the
+       first row. A majority that starts every 28 cycles at its new phase
+       gets its phase point at most 84 cycles after its first start there,
+       and a stream left on the old phase is then rejected in every
+       crossing.
    * - No crossing in flight, and no accepted start waiting for its launch
        decision
      - The timer unlocks.
@@ -609,8 +619,9 @@ unchanged. Otherwise the update is refused (10) and nothing changes.
 A capture is done whenever the core is out of reset. The whole ring is then
 loaded with the active configuration in bits ``RING_BITS-1`` to 32, the
 status in bits 31 to 2 and the outcome 01 in bits 1 and 0, and the sticky
-flags are cleared in the core. A flag that is set in the cycle of the
-capture's copy is kept for the next capture.
+flags are cleared in the core. A capture that a ring reset cuts before the
+ring is loaded is not done and clears no flag. A flag that is set in the
+cycle of the capture's copy or later is kept for the next capture.
 
 While the ring side sees the core in reset, a new request is refused at once
 with 10 or 11, and an open request whose acknowledge has not been seen is
@@ -728,6 +739,7 @@ Where requests meet
    * - Ring reset during an open request
      - Outcome 00. The active configuration is either unchanged or the whole
        configuration that the ring held before the reset, never a part of it.
+       A capture cut before the ring is loaded leaves the sticky flags set.
    * - Core reset and ring reset together
      - Ring cleared, outcome 00, active configuration zero with
        ``cfg_enable`` = 0. A request opened after both resets end is refused

@@ -181,7 +181,8 @@ Locked
    The phase points are P, P + 28, P + 56 and so on, kept through gaps
    in the input. A start in cycle s with \|s - P\ :sub:`k`\ \| <= 3 for
    a phase point P\ :sub:`k` is accepted for the crossing of that phase
-   point. Every other start is rejected.
+   point, unless the timer is leaving its phase. Every other start is
+   rejected.
 
 Launch
    The decision for a phase point is made once its window P\ :sub:`k` - 3
@@ -192,15 +193,32 @@ Launch
    core reset. A phase point without an accepted start launches nothing,
    gives no frame, sets no flag and leaves the number as it is.
 
+Leave
+   While locked, the timer goes on counting starts over four cycles as it
+   does unlocked, but only the starts more than 3 cycles from every phase
+   point. When at least 6 different streams start there within four
+   consecutive cycles, the timer leaves its phase. It rejects every later
+   start and launches nothing more, so the crossings in flight drain and the
+   timer unlocks as below. It then locks on the majority by the unlocked
+   rule, and a stream left on the old phase is rejected in every crossing,
+   as an early stream is at lock. Fewer than 6 streams therefore never hold
+   the phase against a majority. The count is judged in cycles
+   P\ :sub:`k` + 7 to P\ :sub:`k` + 24. Before P\ :sub:`k` + 7 the four
+   cycles can hold starts from before a lock, after P\ :sub:`k` + 24 they
+   hold starts inside the tolerance, and a group in P\ :sub:`k` + 4 to
+   P\ :sub:`k` + 6 is found at P\ :sub:`k` + 7. The timer thus leaves
+   before the next window opens at P\ :sub:`k` + 25.
+
 Unlock
    The timer returns to unlocked when no crossing is in flight. A crossing is
    in flight from its first accepted start until the last word of its frame
    has left, or until a core reset drops it. A phase point whose window holds
    an accepted start therefore keeps the timer locked until its decision.
-   With back-to-back crossings the timer never unlocks. When the input stops
-   it unlocks once the last frame has left, about three crossing periods after
-   the last launch. A stream that resumes at a new phase while the timer is
-   locked is rejected until the timer unlocks.
+   With back-to-back crossings the timer unlocks only after it leaves its
+   phase. When the input stops, or after a leave, it unlocks once the last
+   frame has left, about three crossing periods after the last launch. A
+   majority that resumes at a new phase makes the timer leave, and fewer
+   streams are rejected until the timer unlocks.
 
 The accepted mask of a launched crossing is the set of streams accepted for
 it. A word of a stream outside the mask is stale.
@@ -398,7 +416,15 @@ request, up to one core cycle.
 For a capture the core copies the active configuration and the status into
 the holding register, clears the sticky flags (a flag set in the same cycle
 is kept) and acknowledges with done. The ring side then loads its whole
-register from the holding register.
+register from the holding register, and at the same edge it lowers the
+request and sets a loaded flag. When the core sees the request fall, it
+reads that flag. If the ring side did not load, because a ring reset cleared
+the request first, the core sets the copied flags again from the holding
+register. Only a capture that the ring side loads therefore clears a flag,
+and no flag set after the copy is lost. The loaded flag has no reset and
+changes only at a load and when the next request opens, which the ring side
+does only after the acknowledge has fallen, so it is static while the core
+reads it.
 
 The active configuration goes from launch registers at the top to every
 tile, which registers it at its pins. It changes only at a commit, when no
@@ -548,6 +574,10 @@ others.
      - core to ring
      - static while the acknowledge is high, loaded after the synchronized
        acknowledge
+   * - Loaded flag of a capture
+     - ring to core
+     - written at the edge that lowers the request, static until the next
+       request opens, read after the synchronized request has fallen
 
 
 Resets
@@ -1486,8 +1516,12 @@ Limits of the specification
   model replace them.
 * The timer needs 6 of the 10 streams to start within four cycles to lock,
   and it tolerates a stream up to 3 cycles early or late. While it is locked
-  it never moves its phase, so after a phase change of the whole input it
-  relocks only when the last frame in flight has left.
+  it moves its phase only by leaving it and locking again. After a phase
+  change of a majority or of the whole input it therefore relocks only when
+  the last frame in flight has left, up to three crossing periods after the
+  majority's first start at the new phase, and the crossings in between give
+  no frame. One group of 6 streams that restart together outside the
+  tolerance, even once, makes the timer leave.
 * Freshness assumes that a stream sends the 27 beats of a crossing in
   consecutive cycles. A gap in ``sc_valid`` inside a crossing delays the
   later words. A word delayed past its read is stale, unless the same stream
