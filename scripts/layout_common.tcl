@@ -306,9 +306,10 @@ proc crowd {block} {
 
 # run this script again on the input and on damaged copies of it
 # Each damage is made in the child's memory only. The child must pass on the input and
-# fail on each damage with its own FAIL line and exit code 1.
+# fail on each damage with its own FAIL line and exit code 1. A damage given as a pair
+# {name text} must also fail on an item that contains the text, so that the rule meant for
+# it is the one that catches it. SELF_TEST_JOBS children run at once.
 proc self_test {script damages} {
-  set wrong 0
   unset -nocomplain ::env(SELF_TEST)
 
   # refuse to nest
@@ -318,33 +319,85 @@ proc self_test {script damages} {
     exit 2
   }
   set ::env(SELF_TEST_CHILD) 1
-  foreach damage [linsert $damages 0 none] {
-    set ::env(DAMAGE) $damage
-    set code 0
-    if {[catch {exec openroad -no_splash -exit $script 2>@1} output options]} {
-      lassign [dict get $options -errorcode] kind pid code
-      if {$kind ne "CHILDSTATUS"} {
-        set code -1
-      }
-    }
-    set verdict [lindex [lsearch -all -inline -regexp [split $output "\n"] { (PASS|FAIL)}] end]
-    if {$damage eq "none"} {
-      set right [expr {$code == 0 && [string match "* PASS*" $verdict]}]
-    } else {
-      set right [expr {$code == 1 && [string match "* FAIL*" $verdict]}]
-    }
-    if {$right} {
-      puts "self-test ok    damage $damage: exit $code, $verdict"
-    } else {
-      puts "self-test WRONG damage $damage: exit $code, $verdict"
-      puts $output
-      incr wrong
-    }
+
+  # start the children, a few at a time
+  set jobs [expr {[info exists ::env(SELF_TEST_JOBS)] ? max(1, $::env(SELF_TEST_JOBS)) : 1}]
+  set ::self_test(queue) [linsert $damages 0 none]
+  set ::self_test(running) 0
+  set ::self_test(wrong) 0
+  puts "self-test: [llength $::self_test(queue)] runs of [file tail $script], $jobs at a time"
+  while {$::self_test(running) < $jobs && [llength $::self_test(queue)] > 0} {
+    self_test_start $script
   }
-  if {$wrong > 0} {
-    puts "self-test FAIL: $wrong runs gave the wrong verdict"
+  while {$::self_test(running) > 0} {
+    vwait ::self_test(running)
+  }
+  if {$::self_test(wrong) > 0} {
+    puts "self-test FAIL: $::self_test(wrong) runs gave the wrong verdict"
     exit 1
   }
   puts "self-test PASS: the input passes and every damaged copy fails"
   exit 0
+}
+
+# start the next self-test child
+proc self_test_start {script} {
+  set item [lindex $::self_test(queue) 0]
+  set ::self_test(queue) [lrange $::self_test(queue) 1 end]
+  set ::env(DAMAGE) [lindex $item 0]
+  set channel [open [list | openroad -no_splash -exit $script 2>@1] r]
+  fconfigure $channel -blocking 0
+  set ::self_test(output,$channel) ""
+  fileevent $channel readable [list self_test_read $script $channel $item]
+  incr ::self_test(running)
+}
+
+# collect a child's output, then judge it and start the next one
+proc self_test_read {script channel item} {
+  append ::self_test(output,$channel) [read $channel]
+  if {![eof $channel]} {
+    return
+  }
+  fconfigure $channel -blocking 1
+  set code 0
+  if {[catch {close $channel} message options]} {
+    lassign [dict get $options -errorcode] kind pid code
+    if {$kind ne "CHILDSTATUS"} {
+      set code -1
+    }
+  }
+  set output $::self_test(output,$channel)
+  unset ::self_test(output,$channel)
+  lassign $item damage text
+  set lines [split $output "\n"]
+  set verdict [lindex [lsearch -all -inline -regexp $lines { (PASS|FAIL)}] end]
+  set caught ""
+  foreach line $lines {
+    if {$text ne "" && [string match "  FAIL *" $line] && [string first $text $line] >= 0} {
+      set caught [string trim $line]
+      break
+    }
+  }
+  if {$damage eq "none"} {
+    set right [expr {$code == 0 && [string match "* PASS*" $verdict]}]
+  } else {
+    set right [expr {$code == 1 && [string match "* FAIL*" $verdict] && ($text eq "" || $caught ne "")}]
+  }
+  set report [format "self-test %-5s damage %s: exit %s, %s" [expr {$right ? "ok" : "WRONG"}] $damage $code $verdict]
+  if {$caught ne ""} {
+    append report "\n    caught by: $caught"
+  }
+  if {!$right} {
+    if {$text ne "" && $caught eq ""} {
+      append report "\n    no FAIL item contains '$text'"
+    }
+    append report "\n$output"
+    incr ::self_test(wrong)
+  }
+  puts $report
+  flush stdout
+  if {[llength $::self_test(queue)] > 0} {
+    self_test_start $script
+  }
+  incr ::self_test(running) -1
 }
