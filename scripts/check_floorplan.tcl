@@ -10,12 +10,13 @@ set targets {
   egcf_tile {
     aspect 2.0 utilization 58.0 top_layer M5 settings Makefile build TILE_BUILD
     async_flops 0 own_chains {core_clk 2} tile_chains 0 keepout 0
-    pins {* north}
+    pins {* north} pin_layers {north M5} clock_pins {}
   }
   egcf_top {
     aspect 1.4 utilization {} top_layer M7 settings flow/top/top.mk build TOP_BUILD
     async_flops 4 own_chains {core_clk 3 ring_clk 1} tile_chains 16 keepout 1
     pins {sc_* west tob_* east ring_* north core_clk north core_rst_n north scan_* south}
+    pin_layers {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}} clock_pins {core_clk core_rst_n}
   }
 }
 set band [expr {[info exists ::env(UTIL_BAND)] ? $::env(UTIL_BAND) : 3.0}]
@@ -23,11 +24,29 @@ set band [expr {[info exists ::env(UTIL_BAND)] ? $::env(UTIL_BAND) : 3.0}]
 # run the self-test on damaged copies
 if {[info exists ::env(SELF_TEST)]} {
   set block [open_level]
-  set damages {aspect pin_side extra_flop unscanned_enable routing_layer}
+  set damages {
+    {aspect "aspect "}
+    {pin_side "edge, expected"}
+    {pin_layer "is on M8, expected"}
+    {extra_flop "damage_flop"}
+    {unscanned_enable "not scan_en"}
+    {routing_layer "database top signal layer is"}
+    {clock_layer "database top clock layer is"}
+    {signal_layer_setting "the flow's signal layers end at"}
+    {clock_layer_setting "the flow's clock layers end at"}
+  }
   if {$::env(LEVEL) eq "egcf_tile"} {
-    lappend damages crowd
+    lappend damages {crowd "utilization "}
   } else {
-    lappend damages keepout_cell keepout_route tile_orient sram_orient
+    lappend damages {keepout_cell "overlaps the keep-out"} {keepout_route "M4 routing blockage does not cover"} \
+      {keepout_blockage "placement blockage does not cover"} {keepout_row "reaches into the keep-out"} \
+      {keepout_fill_only "M6 routing blockage does not cover"} \
+      {clock_pin_keepout "pin core_clk is on the north edge above the keep-out"} \
+      {reset_pin_keepout "pin core_rst_n is on the east edge, expected north"} \
+      {clock_pin_ring "pin core_clk is not next to the keep-out"} \
+      {west_pin_spine "outside the spine"} \
+      {tile_orient "expected MX"} {sram_orient "has no mirrored partner"} \
+      {sram_pair_turned "has no mirrored partner"} {sram_rotated "is R180, expected MY"}
   }
   set stitched 0
   foreach inst [$block getInsts] {
@@ -38,7 +57,7 @@ if {[info exists ::env(SELF_TEST)]} {
     }
   }
   if {$stitched} {
-    lappend damages chain_break
+    lappend damages {chain_break "ends at"}
   }
   self_test [info script] $damages
 }
@@ -50,9 +69,32 @@ set failures 0
 set die [box_rect [$block getDieArea]]
 lassign $die die_xlo die_ylo die_xhi die_yhi
 
+# flow settings of the level
+set settings_name [dict get $target settings]
+set settings_file [file join $root $settings_name]
+set settings_text ""
+if {[file readable $settings_file]} {
+  set channel [open $settings_file]
+  set settings_text [read $channel]
+  close $channel
+}
+
+# replace a port's pin with one box
+proc move_pin {block bterm layer xlo ylo xhi yhi} {
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $xlo $ylo $xhi $yhi
+  $bpin setPlacementStatus PLACED
+  puts "damage: [$bterm getName] moved to $layer at [um $xlo] [um $ylo]"
+}
+
 # apply the self-test's damage in memory
 set damage [expr {[info exists ::env(DAMAGE)] ? $::env(DAMAGE) : "none"}]
 set tech [[ord::get_db] getTech]
+set above_top [[$tech findRoutingLayer [expr {[[$tech findLayer [dict get $target top_layer]] getRoutingLevel] + 1}]] getName]
+set pin_depth 192
 switch $damage {
   none {}
   aspect {
@@ -66,13 +108,33 @@ switch $damage {
         break
       }
     }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
+    move_pin $block $bterm M5 20000 $die_ylo 20024 [expr {$die_ylo + $pin_depth}]
+  }
+  pin_layer {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        break
+      }
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer M5] 20000 0 20024 192
-    $bpin setPlacementStatus PLACED
-    puts "damage: [$bterm getName] moved to the south edge"
+    move_pin $block $bterm M8 {*}[box_rect [$bterm getBBox]]
+  }
+  clock_pin_keepout {
+    lassign [keepout_rect $block] xlo ylo xhi yhi
+    set x [expr {int(($xlo + $xhi) / 2)}]
+    move_pin $block [$block findBTerm core_clk] M5 $x [expr {$die_yhi - $pin_depth}] [expr {$x + 24}] $die_yhi
+  }
+  reset_pin_keepout {
+    lassign [keepout_rect $block] xlo ylo xhi yhi
+    set y [expr {int(($ylo + $yhi) / 2)}]
+    move_pin $block [$block findBTerm core_rst_n] M4 [expr {$die_xhi - $pin_depth}] $y $die_xhi [expr {$y + 24}]
+  }
+  clock_pin_ring {
+    lassign [box_rect [[$block findBTerm ring_din] getBBox]] xlo ylo xhi yhi
+    move_pin $block [$block findBTerm core_clk] M5 [expr {$xlo - 480}] $ylo [expr {$xlo - 456}] $yhi
+  }
+  west_pin_spine {
+    set y [expr {$die_ylo + 30000}]
+    move_pin $block [$block findBTerm {sc_valid[0]}] M4 $die_xlo $y [expr {$die_xlo + $pin_depth}] [expr {$y + 24}]
   }
   extra_flop {
     odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] damage_flop
@@ -88,8 +150,20 @@ switch $damage {
     }
   }
   routing_layer {
-    $block setMaxRoutingLayer [expr {[[$tech findLayer [dict get $target top_layer]] getRoutingLevel] + 1}]
-    puts "damage: maximum routing layer raised by one"
+    $block setMaxRoutingLayer [[$tech findLayer $above_top] getRoutingLevel]
+    puts "damage: maximum routing layer raised to $above_top"
+  }
+  clock_layer {
+    $block setMaxLayerForClock [[$tech findLayer $above_top] getRoutingLevel]
+    puts "damage: maximum clock layer raised to $above_top"
+  }
+  signal_layer_setting {
+    regsub -line {(FLOW_SIGNAL_LAYERS := \S+-)\S+} $settings_text "\\1$above_top" settings_text
+    puts "damage: FLOW_SIGNAL_LAYERS in $settings_name ends at $above_top"
+  }
+  clock_layer_setting {
+    regsub -line {(FLOW_CLOCK_LAYERS := \S+-)\S+} $settings_text "\\1$above_top" settings_text
+    puts "damage: FLOW_CLOCK_LAYERS in $settings_name ends at $above_top"
   }
   crowd {
     crowd $block
@@ -113,6 +187,31 @@ switch $damage {
     }
     puts "damage: M4 keep-out obstructions removed"
   }
+  keepout_blockage {
+    foreach blockage [$block getBlockages] {
+      odb::dbBlockage_destroy $blockage
+    }
+    puts "damage: placement blockages removed"
+  }
+  keepout_row {
+    set row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]] end 1]
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set sites [expr {([lindex [box_rect [$block getCoreArea]] 2] - $x) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites [$site getWidth]
+    puts "damage: row $name runs to the core's east edge"
+  }
+  keepout_fill_only {
+    foreach obstruction [$block getObstructions] {
+      if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+        $obstruction setFillObstruction
+      }
+    }
+    puts "damage: M6 keep-out obstructions made fill-only"
+  }
   tile_orient {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "egcf_tile" && [$inst getOrient] eq "MX"} {
@@ -129,6 +228,25 @@ switch $damage {
         $inst setPlacementStatus PLACED
         $inst setOrient [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
         puts "damage: [$inst getName] flipped to [$inst getOrient]"
+        break
+      }
+    }
+  }
+  sram_pair_turned {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [regexp {stream\[[23]\]} [string map {\\ {}} [$inst getName]]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
+        puts "damage: [$inst getName] turned to [$inst getOrient]"
+      }
+    }
+  }
+  sram_rotated {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [$inst getOrient] eq "MY"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R180
+        puts "damage: [$inst getName] rotated to R180"
         break
       }
     }
@@ -189,10 +307,39 @@ if {[dict get $target keepout]} {
   }
   puts "keep-out: $inside instances overlap it"
   set keepout_area [expr {($xhi - $xlo) * ($yhi - $ylo)}]
+
+  # keep the later stages' cells out
+  # A hard placement blockage covers it and no row enters it.
+  set rects {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      lappend rects [box_rect [$blockage getBBox]]
+    }
+  }
+  set covered [expr {[union_area $rects $keepout] / $keepout_area}]
+  puts [format "keep-out: placement blockage covers %.1f%%" [expr {100.0 * $covered}]]
+  if {$covered < 1.0 - 1e-9} {
+    fail_item "placement blockage does not cover the keep-out"
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    if {[overlaps [box_rect [$row getBBox]] $keepout]} {
+      incr rows
+      if {$rows <= 5} {
+        fail_item "row [$row getName] reaches into the keep-out"
+      }
+    }
+  }
+  puts "keep-out: $rows rows reach into it"
+
+  # count only blockages that stop every net
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     set rects {}
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
+      if {[$obstruction isFillObstruction] || [$obstruction isSlotObstruction] || [$obstruction isExceptPGNetsObstruction]} {
+        continue
+      }
       if {[[$box getTechLayer] getName] eq $layer} {
         lappend rects [box_rect $box]
       }
@@ -208,6 +355,30 @@ if {[dict get $target keepout]} {
 # pin sides
 set tolerance [expr {[$block getDbUnitsPerMicron] / 2}]
 set sides [dict create]
+
+# spine and north level of the top, from its tiles
+if {[dict get $target keepout]} {
+  set spine_bottom $die_ylo
+  set spine_top $die_yhi
+  set north_east $die_xlo
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "egcf_tile"} {
+      continue
+    }
+    lassign [box_rect [$inst getBBox]] xlo ylo xhi yhi
+    if {$ylo > ($die_ylo + $die_yhi) / 2} {
+      set spine_top [expr {min($spine_top, $ylo)}]
+      set north_east [expr {max($north_east, $xhi)}]
+    } else {
+      set spine_bottom [expr {max($spine_bottom, $yhi)}]
+    }
+  }
+  puts [format "pins: spine from %.3f to %.3f um, north level east end at %.3f um" \
+    [um $spine_bottom] [um $spine_top] [um $north_east]]
+}
+set clock_pins [dict get $target clock_pins]
+set clock_west [dict create]
+set north_other ""
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -239,13 +410,52 @@ foreach bterm [$block getBTerms] {
   dict incr sides $side
   if {$side ne $expected} {
     fail_item "pin $name is on the $side edge, expected $expected"
-  } elseif {[dict get $target keepout] && $side eq "north" && $xhi > [lindex $keepout 0]} {
+    continue
+  }
+
+  # layers of the edge
+  set allowed [dict get $target pin_layers $side]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $allowed} {
+        fail_item "pin $name is on $layer, expected [join $allowed { or }] on the $side edge"
+      }
+    }
+  }
+
+  # position along the edge
+  # West and east pins stand at the spine's ends, north pins between the north level and the
+  # keep-out, and the clock and reset pins east of every other north pin, next to the PLL.
+  if {![dict get $target keepout]} {
+    continue
+  }
+  if {$side eq "north" && $xhi > [lindex $keepout 0]} {
     fail_item "pin $name is on the north edge above the keep-out"
-  } elseif {[dict get $target keepout] && $side eq "east" && $yhi > [lindex $keepout 1]} {
+  } elseif {$side eq "north" && $xlo < $north_east} {
+    fail_item "pin $name is on the north edge above the north level"
+  } elseif {$side eq "east" && $yhi > [lindex $keepout 1]} {
     fail_item "pin $name is on the east edge beside the keep-out"
+  } elseif {$side in {west east} && ($ylo < $spine_bottom || $yhi > $spine_top)} {
+    fail_item "pin $name is outside the spine's $side end"
+  }
+  if {$side eq "north" && $name in $clock_pins} {
+    dict set clock_west $name $xlo
+  } elseif {$side eq "north" && ($north_other eq "" || $xhi > [lindex $north_other 1])} {
+    set north_other [list $name $xhi]
   }
 }
 puts "pins: [join [lmap {side count} $sides {string cat "$count $side"}] {, }]"
+dict for {name x} $clock_west {
+  if {$north_other ne "" && $x < [lindex $north_other 1]} {
+    fail_item "pin $name is not next to the keep-out: [lindex $north_other 0] stands east of it"
+  }
+}
+if {[llength $clock_pins] > 0 && $north_other ne ""} {
+  puts [format "pins: %s on the north edge from %.3f um, east of every other north pin (%s at %.3f um)" \
+    [join [dict keys $clock_west] {, }] [um [tcl::mathfunc::min {*}[dict values $clock_west] $die_xhi]] \
+    [lindex $north_other 0] [um [lindex $north_other 1]]]
+}
 
 # macro orientation
 if {$level eq "egcf_top"} {
@@ -262,8 +472,7 @@ if {$level eq "egcf_top"} {
     fail_item "expected 8 tiles and 10 register files"
   }
 
-  # tiles: 2:1, the north level mirrored about x, the others upright
-  set north_y [tcl::mathfunc::max {*}[lmap inst $tiles {[$inst getBBox] yMin}]]
+  # tiles: 2:1, the north level (above the die's middle) mirrored about x, the others upright
   foreach inst $tiles {
     set master [$inst getMaster]
     set ratio [expr {double([$master getWidth]) / [$master getHeight]}]
@@ -271,7 +480,7 @@ if {$level eq "egcf_top"} {
       fail_item [format "tile [$inst getName] is %.4f:1, not 2:1" $ratio]
     }
     set box [$inst getBBox]
-    set expected [expr {abs([$box yMin] - $north_y) < $tolerance ? "MX" : "R0"}]
+    set expected [expr {[$box yMin] > ($die_ylo + $die_yhi) / 2 ? "MX" : "R0"}]
     puts [format "macros: %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
     if {[$inst getOrient] ne $expected} {
       fail_item "[$inst getName] is [$inst getOrient], expected $expected"
@@ -317,6 +526,34 @@ if {$level eq "egcf_top"} {
     if {![dict exists $paired $inst]} {
       fail_item "[$inst getName] ([$inst getOrient], pins [dict get $facing $inst]) has no mirrored partner facing it"
     }
+  }
+
+  # register files: stream 2k mirrored about y beside stream 2k + 1 upright, in row order
+  set streams [dict create]
+  foreach inst $srams {
+    if {[regexp {stream\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+      dict set streams $inst $index
+    } else {
+      fail_item "[$inst getName] has no stream index in its name"
+    }
+  }
+  foreach inst [dict keys $streams] {
+    set index [dict get $streams $inst]
+    set expected [expr {$index % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $expected} {
+      fail_item "[$inst getName] is [$inst getOrient], expected $expected"
+    }
+    if {[dict exists $paired $inst] && [dict exists $streams [dict get $paired $inst]]
+        && [dict get $streams [dict get $paired $inst]] != ($index ^ 1)} {
+      fail_item "[$inst getName] faces [[dict get $paired $inst] getName], expected stream [expr {$index ^ 1}]"
+    }
+  }
+  set order [lmap item [lsort -integer -index 0 [lmap {inst index} $streams {list [[$inst getBBox] xMin] $index}]] {
+    lindex $item 1
+  }]
+  puts "macros: register files west to east: streams [join $order {, }]"
+  if {$order ne [lsort -integer $order]} {
+    fail_item "register files stand in stream order [join $order {, }], expected row order"
   }
 }
 
@@ -435,17 +672,28 @@ puts "routing: database top signal layer $database_layer, target $top_layer"
 if {$database_layer ne $top_layer} {
   fail_item "database top signal layer is $database_layer, expected $top_layer"
 }
-set settings_file [file join $root [dict get $target settings]]
 set settings_layer ""
-if {[file readable $settings_file]} {
-  set channel [open $settings_file]
-  set pattern "^\\\$\\([dict get $target build]\\)/%: export FLOW_SIGNAL_LAYERS := \\S+-(\\S+)"
-  regexp -line $pattern [read $channel] -> settings_layer
-  close $channel
-}
-puts "routing: FLOW_SIGNAL_LAYERS in [dict get $target settings] ends at [expr {$settings_layer eq "" ? "(not found)" : $settings_layer}]"
+set pattern "^\\\$\\([dict get $target build]\\)/%: export FLOW_SIGNAL_LAYERS := \\S+-(\\S+)"
+regexp -line $pattern $settings_text -> settings_layer
+puts "routing: FLOW_SIGNAL_LAYERS in $settings_name ends at [expr {$settings_layer eq "" ? "(not found)" : $settings_layer}]"
 if {$settings_layer ne $top_layer} {
   fail_item "the flow's signal layers end at '$settings_layer', expected $top_layer"
+}
+
+# clock layers within the signal layers
+set clock_level [$block getMaxLayerForClock]
+set clock_layer [expr {$clock_level > 0 ? [[$tech findRoutingLayer $clock_level] getName] : "unset"}]
+puts "routing: database top clock layer $clock_layer, at most $top_layer"
+if {$clock_level <= 0 || $clock_level > $top_level} {
+  fail_item "database top clock layer is $clock_layer, expected $top_layer or below"
+}
+set clock_setting ""
+set pattern "^\\\$\\([dict get $target build]\\)/%: export FLOW_CLOCK_LAYERS := \\S+-(\\S+)"
+regexp -line $pattern $settings_text -> clock_setting
+puts "routing: FLOW_CLOCK_LAYERS in $settings_name ends at [expr {$clock_setting eq "" ? "(not found)" : $clock_setting}]"
+set setting_layer [expr {$clock_setting eq "" ? "NULL" : [$tech findLayer $clock_setting]}]
+if {$setting_layer eq "NULL" || [$setting_layer getRoutingLevel] <= 0 || [$setting_layer getRoutingLevel] > $top_level} {
+  fail_item "the flow's clock layers end at '$clock_setting', expected $top_layer or below"
 }
 
 # verdict
