@@ -1,10 +1,10 @@
-# Continuous integration: function, the tile through placement, early checks
+# Continuous integration: function, the tile and the top through placement, early and floorplan checks
 
 CI_SIGNOFF := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-floorplan ci-top-early ci-four-state
+.PHONY: ci ci-function ci-floorplan ci-tile-views ci-top-early ci-top-floorplan floorplan-self-test ci-four-state
 
-ci: ci-function ci-flow ci-floorplan ci-top-early ci-four-state
+ci: ci-function ci-flow ci-floorplan ci-top-early ci-top-floorplan floorplan-self-test ci-four-state
 	@echo "ci: all steps passed"
 
 # check the lock, the design, the bench, coverage and the mutants
@@ -17,12 +17,13 @@ ci-function:
 ci-floorplan: tile-place
 	cd $(ROOT) && LEVEL=$(TILE) DB=$(TILE_BUILD)/place/$(TILE).odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# synthesise the top against the placed tile's views and run the early checks
+# write views of the placed tile for the top
 # The views come from the placed tile with estimated parasitics and an ideal
 # clock, in a folder of their own, so the routed tile's views stay as they are.
 CI_TILE_VIEWS := $(BUILD)/ci/tile_views
+CI_TOP_BUILD := $(BUILD)/ci/$(TOP)
 
-ci-top-early: tile-place
+ci-tile-views: tile-place
 	mkdir -p $(CI_TILE_VIEWS)
 	for corner in slow:ss fast:ff typical:tt; do \
 	  cd $(CI_TILE_VIEWS) && FLOW_CORNERS=$${corner%%:*} DESIGN_NAME=$(TILE) STAGE_SDC=$(TILE_SDC) FLOW_VT="$(TILE_VT)" FLOW_CLOCK_VT=$(TILE_CLOCK_VT) FLOW_SIGNAL_LAYERS=M2-M5 FLOW_CLOCK_LAYERS=M4-M5 \
@@ -30,8 +31,27 @@ ci-top-early: tile-place
 	    VIEW_LIBRARY=$(TILE)_$${corner##*:} VIEW_LIB=$(CI_TILE_VIEWS)/$(TILE)_$${corner##*:}.lib VIEW_LEF=$(CI_TILE_VIEWS)/$(TILE).lef \
 	    $(OPENROAD) $(FLOW)/tile/views.tcl > views_$${corner##*:}.log 2>&1 || { tail -20 views_$${corner##*:}.log; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(BUILD)/ci/$(TOP) top-synth
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(BUILD)/ci/$(TOP)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
+
+# synthesise the top against the placed tile's views and run the early checks
+ci-top-early: ci-tile-views
+	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) top-synth
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(CI_TOP_BUILD)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
+
+# build the top's floorplan and placement on the same views and hold it to the floorplan and scan targets
+ci-top-floorplan: ci-tile-views
+	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) top-place
+	cd $(ROOT) && LEVEL=$(TOP) DB=$(CI_TOP_BUILD)/place/$(TOP).odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# run the floorplan check on damaged copies of both placed levels, each of which must fail
+# Each path can be set on the command line, for example to the final databases.
+FLOORPLAN_TILE_DB ?= $(TILE_BUILD)/place/$(TILE).odb
+FLOORPLAN_TOP_DB ?= $(CI_TOP_BUILD)/place/$(TOP).odb
+
+floorplan-self-test:
+	cd $(ROOT) && SELF_TEST=1 SELF_TEST_JOBS=$(THREADS) LEVEL=$(TILE) DB=$(FLOORPLAN_TILE_DB) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+	cd $(ROOT) && SELF_TEST=1 SELF_TEST_JOBS=$(THREADS) LEVEL=$(TOP) DB=$(FLOORPLAN_TOP_DB) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # run the four-state simulation of the RTL
 ci-four-state:
