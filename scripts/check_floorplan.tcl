@@ -45,7 +45,7 @@ if {[info exists ::env(SELF_TEST)]} {
       {reset_pin_keepout "pin core_rst_n is on the east edge, expected north"} \
       {clock_pin_ring "pin core_clk is not next to the keep-out"} \
       {west_pin_spine "outside the spine"} \
-      {tile_orient "expected MX"} {sram_orient "has no mirrored partner"} \
+      {tile_orient "expected MX"} {tile_swap "expected the snake"} {sram_orient "has no mirrored partner"} \
       {sram_pair_turned "has no mirrored partner"} {sram_rotated "is R180, expected MY"}
   }
   set stitched 0
@@ -231,6 +231,20 @@ switch $damage {
         break
       }
     }
+  }
+  tile_swap {
+    set swapped {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "egcf_tile" && [regexp {tile\[[35]\]} [string map {\\ {}} [$inst getName]]]} {
+        lappend swapped $inst [$inst getLocation]
+      }
+    }
+    lassign $swapped first first_location second second_location
+    $first setPlacementStatus PLACED
+    $second setPlacementStatus PLACED
+    $first setLocation {*}$second_location
+    $second setLocation {*}$first_location
+    puts "damage: [$first getName] and [$second getName] swapped"
   }
   sram_pair_turned {
     foreach inst [$block getInsts] {
@@ -485,6 +499,24 @@ if {$level eq "egcf_top"} {
     if {[$inst getOrient] ne $expected} {
       fail_item "[$inst getName] is [$inst getOrient], expected $expected"
     }
+  }
+
+  # tiles on the snake: T0 to T2 west to east on the south level, T3 to T5 back east to west on
+  # the middle level, T6 and T7 west to east on the north level
+  set snake {}
+  foreach y [lsort -integer -unique [lmap inst $tiles {[$inst getBBox] yMin}]] {
+    set row_tiles {}
+    foreach inst $tiles {
+      if {[[$inst getBBox] yMin] == $y} {
+        set index [expr {[regexp {tile\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index] ? $index : "?"}]
+        lappend row_tiles [list [[$inst getBBox] xMin] $index]
+      }
+    }
+    lappend snake [join [lmap item [lsort -integer -index 0 $row_tiles] {lindex $item 1}]]
+  }
+  puts "macros: tiles by level from the south, west to east: [join $snake { / }]"
+  if {$snake ne {{0 1 2} {5 4 3} {6 7}}} {
+    fail_item "tiles stand as [join $snake { / }], expected the snake 0 1 2 / 5 4 3 / 6 7"
   }
 
   # register files: pairs whose pin edges face each other
