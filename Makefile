@@ -53,7 +53,7 @@ help:
 	@echo "tile-clock-slew  clock-path slew of the final tile against its constraints' limit, per corner and mode"
 	@echo "top-clock-slew   clock-path slew of the final top against its constraints' limit, per corner and mode"
 	@echo "clock-slew-self-test  the clock-path slew check on the final tile and on damaged copies of it"
-	@echo "ci-top-floorplan the top's floorplan and placement on views of the placed tile, then the floorplan check"
+	@echo "ci-top-floorplan the top through placement on views of the placed tile, then the floorplan check"
 	@echo "floorplan-self-test  the floorplan check on the placed tile and top of CI and on damaged copies of each"
 	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
 	@echo "release-requests the bench's release_requests sweep alone at every place: ring requests against the end of each reset"

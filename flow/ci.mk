@@ -4,7 +4,7 @@ CI_SIGNOFF := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-floorplan ci-tile-views ci-top-early ci-top-floorplan floorplan-self-test ci-four-state
 
-ci: ci-function ci-flow ci-floorplan ci-top-early ci-top-floorplan floorplan-self-test ci-four-state
+ci: ci-function ci-flow ci-floorplan ci-top-floorplan ci-top-early floorplan-self-test ci-four-state
 	@echo "ci: all steps passed"
 
 # check the lock, the design, the bench, coverage and the mutants
@@ -32,15 +32,14 @@ ci-tile-views: tile-place
 	    $(OPENROAD) $(FLOW)/tile/views.tcl > views_$${corner##*:}.log 2>&1 || { tail -20 views_$${corner##*:}.log; exit 1; }; \
 	done
 
-# synthesise the top against the placed tile's views and run the early checks
-ci-top-early: ci-tile-views
-	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) top-synth
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(CI_TOP_BUILD)/synth/$(TOP).v -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
-
-# build the top's floorplan and placement on the same views and hold it to the floorplan and scan targets
+# synthesise and place the top against the placed tile's views and hold it to the floorplan and scan targets
 ci-top-floorplan: ci-tile-views
 	$(MAKE) --no-print-directory TOP_TILE_VIEWS=$(CI_TILE_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) top-place
 	cd $(ROOT) && LEVEL=$(TOP) DB=$(CI_TOP_BUILD)/place/$(TOP).odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# run the early checks on the placed top
+ci-top-early: ci-top-floorplan
+	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(CI_TOP_BUILD)/place/$(TOP).odb -D tile_views=build/ci/tile_views --out $(CI_SIGNOFF)/ci_top_early
 
 # run the floorplan check on damaged copies of both placed levels, each of which must fail
 # Each path can be set on the command line, for example to the final databases.

@@ -81,7 +81,7 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the tile through placement with its early checks and floorplan check, the top's synthesis with its early checks, the top's floorplan and placement on views of the placed tile with its floorplan check, the floorplan check's self-test, and the four-state simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the tile through placement with its early checks and floorplan check, the top's synthesis, floorplan and placement on views of the placed tile with its floorplan check and early checks, the floorplan check's self-test, and the four-state simulation |
 | `make floorplan-self-test` | the floorplan check on the tile and the top that CI placed, then on damaged copies of each (for example a turned register-file pair, a clock pin beside the keep-out, a cell in the keep-out or a wrong layer setting), each of which must fail on its own rule. `FLOORPLAN_TILE_DB` and `FLOORPLAN_TOP_DB` point it at other databases |
 | `make tile-place`, `make top-place` | a level through placement; every stage keeps its database under `build/` and reruns only when the content of its inputs changes |
 | `make tile-gds`, `make tile-signoff` | the tile through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
