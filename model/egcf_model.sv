@@ -278,6 +278,7 @@ package egcf_model;
     // outcome of the last step
     int label;
     bit launched;
+    bit [STREAMS-1:0] rejected_now;
     int launch_phase;
     int launch_number;
     bit [STREAMS-1:0] launch_mask;
@@ -299,6 +300,7 @@ package egcf_model;
       flight_end = 0;
       label = 0;
       launched = 1'b0;
+      rejected_now = '0;
       launch_phase = 0;
       launch_number = 0;
       launch_mask = '0;
@@ -321,6 +323,7 @@ package egcf_model;
       int offset;
 
       launched = 1'b0;
+      rejected_now = '0;
       label = launches;
 
       // unlock once the last launched crossing has left
@@ -346,6 +349,7 @@ package egcf_model;
             recent[i] = '0;
         end else begin
           rejected |= recent[0];
+          rejected_now = recent[0];
         end
         return;
       end
@@ -354,8 +358,10 @@ package egcf_model;
       offset = (cycle - phase) % CROSSING_CYCLES;
       if (offset <= PHASE_TOLERANCE || offset >= CROSSING_CYCLES - PHASE_TOLERANCE)
         window |= starts;
-      else
+      else begin
         rejected |= starts;
+        rejected_now = starts;
+      end
       if (offset == PHASE_TOLERANCE) begin
         if (window != '0)
           launch(cycle - PHASE_TOLERANCE, window);

@@ -59,6 +59,21 @@ module egcf_tb;
   localparam int PRODUCT_BLOCKS = COEFFICIENT_BITS + WORKING_POINTS;
   localparam int STALE_LEADS = 7;
 
+  // Relock runs: aligned crossings before the move, crossings in all, and the bound on the relock in crossing periods
+  localparam int RELOCK_ALIGNED = 4;
+  localparam int RELOCK_CROSSINGS = 64;
+  localparam int RELOCK_BOUND = 4;
+
+  // Ring reset against a capture: the restarted and the lone stream, and the kinds of case
+  localparam int RESTART_STREAM = 5;
+  localparam int LONE_STREAM = 2;
+  localparam int FIRST_RING_ACCESS = 4;
+  localparam int CASE_CUT = 0;
+  localparam int CASE_CONTROL = 1;
+  localparam int CASE_CUT_READ = 2;
+  localparam int CASE_COPY_TO_LOAD = 3;
+  localparam int CASE_CUT_AFTER_COPY = 4;
+
   localparam int EXPECT_DONE = 0;
   localparam int EXPECT_REFUSED = 1;
   localparam int EXPECT_EITHER = 2;
@@ -263,6 +278,7 @@ module egcf_tb;
   localparam int STEP_RING_PREPARE = 20;
   localparam int STEP_AT = 21;
   localparam int STEP_RING_EPISODE = 22;
+  localparam int STEP_CHECK_STATUS = 23;
 
   localparam int CALL_JUNK = 0;
   localparam int CALL_CHECKING = 1;
@@ -275,6 +291,12 @@ module egcf_tb;
   localparam int CALL_RING_PERIOD = 8;
   localparam int CALL_WATCH_REPORT = 9;
   localparam int CALL_SWEEP_REPORT = 10;
+  localparam int CALL_RELOCK_REPORT = 11;
+  localparam int CALL_LONE_START = 12;
+  localparam int CALL_DOUBT = 13;
+  localparam int CALL_SETTLE_DOUBT = 14;
+  localparam int CALL_CHECK_ONCE = 15;
+  localparam int CALL_CHECK_CLEARED = 16;
 
   // One timed step of a test; the tests only fill the queue, so every wait has one call site
   class bench_step;
@@ -311,6 +333,7 @@ module egcf_tb;
     int seed;
     real core_period;
     int errors = 0;
+    int error_limit = MAX_ERRORS;
     bit checking = 1'b1;
     int junk_level = 0;
 
@@ -376,6 +399,28 @@ module egcf_tb;
     bit collected [$];
     int requests_done = 0;
     int requests_refused = 0;
+    int ring_release_quiet = RELEASE_WINDOW;
+    bit [STREAMS-1:0] doubtful_alignment = '0;
+    bit delivered_first = 1'b0;
+    int deliveries [2] = '{0, 0};
+
+    // Frames as they leave, apart from the model's queue
+    bit [63:0] raw_words [FRAME_WORDS];
+    int raw_word = -1;
+
+    // Relock watch of one run of crossings
+    bit relock_active = 1'b0;
+    string relock_name = "";
+    int relock_base = 0;
+    int relock_shift = 0;
+    bit [STREAMS-1:0] relock_movers = '0;
+    bit relock_moves = 1'b0;
+    int relock_deadline = 0;
+    int relock_number = -1;
+    int relock_first_new = -1;
+    int relock_faults = 0;
+    crossing_t relock_data [RELOCK_CROSSINGS];
+    int relock_seen [2][RELOCK_CROSSINGS];
 
     // Watched request state
     real ring_period = RING_PERIOD;
@@ -472,7 +517,7 @@ module egcf_tb;
     function void fail(string message);
       errors++;
       $display("ERROR core cycle %0d ring cycle %0d: %s", core_cycle, ring_cycle, message);
-      if (errors >= MAX_ERRORS) begin
+      if (errors >= error_limit) begin
         $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
         $finish;
       end
@@ -825,6 +870,7 @@ module egcf_tb;
 
       // run the timer and queue the launched crossing
       timer.step(core_cycle, starts);
+      sticky_alignment |= timer.rejected_now;
       if (timer.launched) begin
         entry = new();
         entry.number = timer.launch_number;
@@ -935,10 +981,9 @@ module egcf_tb;
         end
       end
 
-      if (core_low_edges == 0) begin
-        sticky_alignment |= frame_expected[0][HEADER_ALIGNMENT_LSB +: STREAMS];
+      // The alignment flags were set as the timer rejected each start, and may have been captured since.
+      if (core_low_edges == 0)
         sticky_stale |= frame_expected[0][HEADER_STALE_LSB +: STREAMS];
-      end
       check_probes(frame_crossing);
     endfunction
 
@@ -1048,6 +1093,151 @@ module egcf_tb;
       end
     endfunction
 
+    // Frames at the pins, followed apart from the model's queue
+
+    function void watch_frame();
+      if (core_low_edges > 0 || tob_valid !== 1'b1) begin
+        raw_word = -1;
+        return;
+      end
+      if (tob_frame === 1'b1)
+        raw_word = 0;
+      if (raw_word < 0 || raw_word >= FRAME_WORDS)
+        return;
+      raw_words[raw_word] = tob_data;
+      raw_word++;
+      if (raw_word == FRAME_WORDS && relock_active)
+        relock_frame();
+    endfunction
+
+    // Every fault counts; only the first few of a run are printed
+    function void relock_fault(string message);
+      relock_faults++;
+      if (relock_faults <= 3)
+        fail($sformatf("%s: %s", relock_name, message));
+    endfunction
+
+    // Judge one frame of a relock run: which phase carries it, which streams it accepts, and its words
+    function void relock_frame();
+      int point;
+      int side;
+      int crossing;
+      int number;
+      bit check_alignment;
+      bit [STREAMS-1:0] mask;
+      bit [STREAMS-1:0] alignment;
+      bit [WORDS_PER_CROSSING-1:0] complete [STREAMS];
+      frame_t expected;
+
+      number = int'(raw_words[0][HEADER_NUMBER_LSB +: CROSSING_NUMBER_BITS]);
+      if (latency_reference < 0) begin
+        relock_fault($sformatf("frame %0d before the latency is known", number));
+        return;
+      end
+
+      // place the frame on the old phase or on the phase of the streams that moved
+      point = core_cycle - latency_reference - relock_base;
+      if (point >= 0 && point % CROSSING_CYCLES == 0) begin
+        side = 0;
+        crossing = point / CROSSING_CYCLES;
+      end else if (point >= relock_shift && (point - relock_shift) % CROSSING_CYCLES == 0) begin
+        side = 1;
+        crossing = (point - relock_shift) / CROSSING_CYCLES;
+      end else begin
+        relock_fault($sformatf("frame %0d has its phase point at cycle %0d, on neither phase", number, point + relock_base));
+        return;
+      end
+      if (crossing >= RELOCK_CROSSINGS || (side == 1 && crossing < RELOCK_ALIGNED)) begin
+        relock_fault($sformatf("frame %0d at phase point %0d belongs to no crossing sent", number, point + relock_base));
+        return;
+      end
+
+      // one frame per crossing, numbered in turn
+      if (relock_number >= 0 && number != (relock_number + 1) % (1 << CROSSING_NUMBER_BITS))
+        relock_fault($sformatf("crossing %0d: frame number %0d after %0d", crossing, number, relock_number));
+      relock_number = number;
+      relock_seen[side][crossing]++;
+      if (relock_seen[side][crossing] > 1)
+        relock_fault($sformatf("crossing %0d: a second frame", crossing));
+      if (side == 1 && relock_first_new < 0)
+        relock_first_new = crossing;
+
+      // the phase must follow the majority within the bound, and only the majority
+      if (side == 0 && relock_moves && crossing >= relock_deadline)
+        relock_fault($sformatf("crossing %0d: frame at the old phase, %0d cycles after the majority moved", crossing,
+                               CROSSING_CYCLES * (crossing - RELOCK_ALIGNED)));
+      if (side == 1 && !relock_moves)
+        relock_fault($sformatf("crossing %0d: frame at the phase of the %0d streams that moved", crossing,
+                               $countones(relock_movers)));
+
+      // the accepted streams are fresh, the others stale and zero, and each rejected start is flagged once
+      if (crossing < RELOCK_ALIGNED)
+        mask = '1;
+      else
+        mask = side == 1 ? relock_movers : ~relock_movers;
+      foreach (complete[r])
+        complete[r] = mask[r] ? '1 : '0;
+      alignment = raw_words[0][HEADER_ALIGNMENT_LSB +: STREAMS];
+      check_alignment = 1'b0;
+      if (crossing > 0 && crossing < RELOCK_ALIGNED) begin
+        alignment = '0;
+        check_alignment = 1'b1;
+      end else if (side == 0 && !relock_moves && crossing > RELOCK_ALIGNED) begin
+        alignment = relock_movers;
+        check_alignment = 1'b1;
+      end else if (side == 1 && crossing > relock_first_new) begin
+        alignment = ~relock_movers;
+        check_alignment = 1'b1;
+      end
+      finder.setting = active;
+      finder.cells = relock_data[crossing];
+      finder.build_frame(CROSSING_NUMBER_BITS'(number), alignment, mask, complete, expected);
+      if (raw_words[0] !== expected[0]) begin
+        relock_fault($sformatf("crossing %0d header: expected %s%s, observed %s", crossing, describe_header(expected[0]),
+                               check_alignment ? "" : " (alignment not judged)", describe_header(raw_words[0])));
+        return;
+      end
+      for (int word = 1; word < FRAME_WORDS; word++)
+        if (raw_words[word] !== expected[word]) begin
+          relock_fault($sformatf("crossing %0d word %0d: expected %016h, observed %016h", crossing, word, expected[word],
+                                 raw_words[word]));
+          return;
+        end
+    endfunction
+
+    // Sum up one relock run: every crossing from the bound on at the right phase, and how soon the phase moved
+    function void relock_report();
+      int old_frames;
+      int new_frames;
+      int last_old;
+      int side;
+
+      old_frames = 0;
+      new_frames = 0;
+      last_old = -1;
+      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
+        old_frames += relock_seen[0][k];
+        new_frames += relock_seen[1][k];
+        if (relock_seen[0][k] > 0)
+          last_old = k;
+      end
+      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
+        side = relock_moves && k >= RELOCK_ALIGNED ? 1 : 0;
+        if ((k < RELOCK_ALIGNED || !relock_moves || k >= relock_deadline) && relock_seen[side][k] == 0)
+          relock_fault($sformatf("crossing %0d gave no frame at the %s phase", k, side == 1 ? "new" : "old"));
+      end
+      if (relock_moves && relock_first_new >= 0)
+        $display("%s: %s: %0d frames at the old phase (last crossing %0d), %0d at the new phase from crossing %0d, %0d cycles after the first moved start",
+                 test_name, relock_name, old_frames, last_old, new_frames, relock_first_new,
+                 CROSSING_CYCLES * (relock_first_new - RELOCK_ALIGNED));
+      else
+        $display("%s: %s: %0d frames at the old phase (last crossing %0d), %0d at the new phase",
+                 test_name, relock_name, old_frames, last_old, new_frames);
+      if (relock_faults > 0)
+        fail($sformatf("%s: %0d faults, %0d frames seen", relock_name, relock_faults, old_frames + new_frames));
+      relock_active = 1'b0;
+    endfunction
+
     // Core clock edge: judge the outputs, follow the inputs, choose the next inputs
     function void core_edge();
       if (core_rst_n !== 1'b1) begin
@@ -1069,6 +1259,7 @@ module egcf_tb;
       if (core_cycle == core_release_cycle + 3)
         core_leave_time = $realtime;
       check_outputs();
+      watch_frame();
       observe_inputs();
       drive_inputs(core_cycle + 1);
       core_cycle++;
@@ -1102,11 +1293,8 @@ module egcf_tb;
       request_expect = expected_outcome(kind);
       if (request_expect == EXPECT_DONE && kind == RING_UPDATE)
         active = ring_config(shadow, 1'b1);
-      if (request_expect == EXPECT_DONE && kind == RING_CAPTURE) begin
+      if (request_expect == EXPECT_DONE && kind == RING_CAPTURE)
         capture_image = ring_image(active, status_word(OUTCOME_DONE, sticky_alignment, sticky_stale, active.enable));
-        sticky_alignment = '0;
-        sticky_stale = '0;
-      end
     endfunction
 
     function void close_request();
@@ -1116,8 +1304,12 @@ module egcf_tb;
           if (request_kind == RING_UPDATE) begin
             shadow[1:0] = OUTCOME_DONE;
           end else begin
+            // A done capture clears the flags that it loaded into the ring, and keeps any set since its copy.
+            sticky_alignment &= ~capture_image[STATUS_ALIGNMENT_LSB +: STREAMS];
+            sticky_stale &= ~capture_image[STATUS_STALE_LSB +: STREAMS];
             shadow = capture_image;
             shadow_known = '1;
+            shadow_known[STATUS_ALIGNMENT_LSB +: STREAMS] = ~doubtful_alignment;
           end
         end
         EXPECT_REFUSED: begin
@@ -1174,7 +1366,8 @@ module egcf_tb;
         end else begin
           // check ring_dout before this edge moves it
           if (request_wait == 0 && shadow_known[0] && ring_dout !== shadow[0])
-            fail($sformatf("ring_dout %b, expected %b", ring_dout, shadow[0]));
+            fail($sformatf("ring_dout %b, expected %b%s", ring_dout, shadow[0],
+                           ring_collect ? $sformatf(" at ring bit %0d", collected.size()) : ""));
           if (ring_collect && (ring_driven == RING_SHIFT_ZERO || ring_driven == RING_SHIFT_ONE))
             collected.push_back(ring_dout);
 
@@ -1182,7 +1375,7 @@ module egcf_tb;
           if (ring_driven != RING_IDLE && ring_driven != RING_MARK) begin
             if (ring_cycle == ring_release_edge) begin
               $display("ring cycle %0d: access %0d in the first cycle after the ring reset, to be ignored", ring_cycle, ring_driven);
-            end else if (ring_cycle <= ring_release_edge + RELEASE_WINDOW) begin
+            end else if (ring_cycle <= ring_release_edge + ring_release_quiet) begin
               bench_fault("a ring access while the ring reset is being released");
             end else if (request_wait > 0) begin
               bench_fault("a ring access while a request is open");
@@ -1856,6 +2049,8 @@ module egcf_tb;
 
     function void call_action(int code, int argument);
       int offsets [STREAMS];
+      int start;
+      string which;
       case (code)
         CALL_JUNK: junk_level = argument;
         CALL_CHECKING: checking = argument[0];
@@ -1874,6 +2069,32 @@ module egcf_tb;
         end
         CALL_RING_PERIOD: ring_period = argument / 1000.0;
         CALL_SWEEP_REPORT: sweep_report(argument);
+        CALL_RELOCK_REPORT: relock_report();
+        CALL_LONE_START: begin
+          // a start alone is rejected once it leaves the timer's four-cycle window
+          start = core_cycle + int'($floor(ring_period / core_period)) + argument;
+          add_burst(LONE_STREAM, start);
+        end
+        CALL_DOUBT: doubtful_alignment = STREAMS'(argument);
+        CALL_SETTLE_DOUBT: begin
+          delivered_first = collected_image()[STATUS_ALIGNMENT_LSB + LONE_STREAM];
+          sticky_alignment[LONE_STREAM] = !delivered_first;
+          doubtful_alignment = '0;
+        end
+        CALL_CHECK_ONCE: begin
+          which = delivered_first ? "first" : "second";
+          if (delivered_first == collected_image()[STATUS_ALIGNMENT_LSB + LONE_STREAM])
+            fail($sformatf("the alignment flag of stream %0d set %0d core cycles after the capture edge shows in %s capture",
+                           LONE_STREAM, argument, delivered_first ? "both the first and the second" : "neither"));
+          else
+            $display("%s: flag set %0d core cycles after the capture edge shows in the %s capture", test_name, argument,
+                     which);
+          deliveries[delivered_first ? 0 : 1]++;
+        end
+        CALL_CHECK_CLEARED: begin
+          if (collected.size() < RING_BITS || collected_image() != '0)
+            fail($sformatf("ring after the cut capture reads %h, expected zero with outcome 00", collected_image()));
+        end
         CALL_WATCH_REPORT: begin
           $display("%s: ring period %.3f ns: %0d watched requests, %0d done, %0d refused, %0d updates closed unseen, closed at edges k+%0d to k+%0d",
                    test_name, ring_period, watch_trials, watch_done, watch_refused, watch_unseen, watch_earliest, watch_latest);
@@ -1919,6 +2140,7 @@ module egcf_tb;
         end
         STEP_OVERRIDE: request_override = item.count;
         STEP_RESOLVE: resolve_capture(item.first, item.second, item.name);
+        STEP_CHECK_STATUS: check_status(STREAMS'(item.count), STREAMS'(item.argument), item.name);
         STEP_CALL: call_action(item.count, item.argument);
         default: bench_fault("unknown step");
       endcase
@@ -3684,6 +3906,206 @@ module egcf_tb;
       return 1'b1;
     endfunction
 
+    // Streams that leave the locked phase together, the majority or not, crossing after crossing
+    function bit test_relock_majority(int stage);
+      bit [STREAMS-1:0] movers [7];
+      int shifts [7];
+      int spreads [7];
+      string names [7];
+      int offsets [STREAMS];
+      int phase;
+      int index;
+      int spread;
+
+      movers = '{10'h3fe, 10'h1ff, 10'h3bb, 10'h36d, 10'h1d6, 10'h2aa, 10'h3e0};
+      shifts = '{14, 7, 21, 10, 14, 14, 5};
+      spreads = '{0, 0, 0, 3, 0, 0, 3};
+      names = '{"stream 0 stays, nine streams move 14 cycles later",
+                "halo stream 9 stays, nine streams move 7 cycles later",
+                "streams 2 and 6 stay, eight streams move 21 cycles later",
+                "streams 1, 4 and 7 stay, seven streams move 10 to 13 cycles later",
+                "streams 0, 3, 5 and 9 stay, six streams move 14 cycles later",
+                "odd streams move 14 cycles later, five against five",
+                "streams 5 to 9 move 5 to 8 cycles later, five against five"};
+      if (stage == 0) begin
+        start_run(random_config(2000, 9000, 1'b1));
+        return 1'b1;
+      end
+      index = stage - 1;
+      if (index >= $size(movers))
+        return 1'b0;
+
+      // four aligned crossings lock the timer, then the movers start later in every crossing
+      $display("relock_majority: %s", names[index]);
+      clean_streams = '1;
+      phase = next_phase() + 10;
+      relock_active = 1'b1;
+      relock_name = names[index];
+      relock_base = phase;
+      relock_shift = shifts[index];
+      relock_movers = movers[index];
+      relock_moves = $countones(movers[index]) >= LOCK_STREAMS;
+      relock_deadline = RELOCK_ALIGNED + RELOCK_BOUND;
+      relock_first_new = -1;
+      relock_faults = 0;
+      foreach (relock_seen[side, k])
+        relock_seen[side][k] = 0;
+      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
+        spread = 0;
+        for (int r = 0; r < STREAMS; r++) begin
+          offsets[r] = 0;
+          if (k >= RELOCK_ALIGNED && movers[index][r]) begin
+            offsets[r] = shifts[index] + spread;
+            spread = spread < spreads[index] ? spread + 1 : 0;
+          end
+        end
+        fill_mix(0);
+        relock_data[k] = scratch;
+        add_crossing(phase + CROSSING_CYCLES * k, offsets);
+      end
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      call(CALL_RELOCK_REPORT);
+      capture_check();
+      return 1'b1;
+    endfunction
+
+    function void check_status(bit [STREAMS-1:0] alignment, bit [STREAMS-1:0] stale, string name);
+      bit [RING_BITS-1:0] image;
+      image = collected_image();
+      if (collected.size() < STATUS_BITS) begin
+        fail($sformatf("%s: %0d status bits read", name, collected.size()));
+        return;
+      end
+      if (image[STATUS_OUTCOME_LSB +: 2] != OUTCOME_DONE)
+        fail($sformatf("%s: outcome %b, expected 01", name, image[STATUS_OUTCOME_LSB +: 2]));
+      if (image[STATUS_ALIGNMENT_LSB +: STREAMS] != alignment || image[STATUS_STALE_LSB +: STREAMS] != stale)
+        fail($sformatf("%s: sticky alignment flags %03h and stale flags %03h, expected %03h and %03h", name,
+                       image[STATUS_ALIGNMENT_LSB +: STREAMS], image[STATUS_STALE_LSB +: STREAMS], alignment, stale));
+      else
+        $display("%s: %s: sticky alignment flags %03h, stale flags %03h", test_name, name, alignment, stale);
+    endfunction
+
+    // One ring reset against a capture, falling the given time after edge k - 1, or a flag set near a capture
+    function void reset_capture_case(int kind, real fall, int lone);
+      int offsets [STREAMS];
+      int phase;
+      int marker;
+      bit [STREAMS-1:0] alignment;
+      bit [STREAMS-1:0] stale;
+      bench_step item;
+      string name;
+
+      case (kind)
+        CASE_CUT: name = $sformatf("ring reset %.1f ns after edge k-1 cuts the capture", fall);
+        CASE_CONTROL: name = $sformatf("ring reset %.1f ns after edge k-1 without a capture", fall);
+        CASE_CUT_READ: name = $sformatf("ring reset %.1f ns after edge k-1 cuts the capture, ring read before the next", fall);
+        CASE_COPY_TO_LOAD: name = $sformatf("stream %0d starts alone %0d core cycles after the capture edge", LONE_STREAM, lone);
+        default: name = $sformatf("stream %0d starts alone %0d core cycles after the capture edge, ring reset %.1f ns after edge k-1",
+                                  LONE_STREAM, lone, fall);
+      endcase
+      $display("ring_reset_capture: %s", name);
+
+      // a crossing in which one stream starts again 12 cycles in, which sets its sticky alignment and stale flags
+      // The restart sends one beat and no word. A whole burst would write the next crossing's slot with its tag,
+      // and the next case would read those words as fresh, a limit of the specification.
+      alignment = '0;
+      stale = '0;
+      if (kind != CASE_COPY_TO_LOAD) begin
+        on_time(offsets);
+        phase = next_phase() + 10;
+        fill_mix(0);
+        add_crossing(phase, offsets);
+        add_burst(RESTART_STREAM, phase + 12, 0);
+        alignment[RESTART_STREAM] = 1'b1;
+        stale[RESTART_STREAM] = 1'b1;
+      end
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+
+      // capture at edge k, or only mark it
+      marker = kind == CASE_CONTROL ? RING_MARK : RING_CAPTURE;
+      void'(step(STEP_RING_PUSH, marker));
+      void'(step(STEP_UNTIL_RING_DRIVEN, marker));
+      if (kind == CASE_COPY_TO_LOAD || kind == CASE_CUT_AFTER_COPY) begin
+        call(CALL_LONE_START, lone);
+        alignment[LONE_STREAM] = 1'b1;
+      end
+
+      // a flag set near a capture that is done shows in exactly one of two captures
+      if (kind == CASE_COPY_TO_LOAD) begin
+        call(CALL_DOUBT, 1 << LONE_STREAM);
+        void'(step(STEP_RING_DRAIN));
+        void'(step(STEP_RING_PEEK, STATUS_BITS));
+        call(CALL_SETTLE_DOUBT);
+        void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+        void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+        expect_outcome(EXPECT_DONE, "second capture not expected to complete");
+        void'(step(STEP_RING_PEEK, STATUS_BITS));
+        call(CALL_CHECK_ONCE, lone);
+        return;
+      end
+
+      // the ring reset at its minimum length, released clear of a ring edge
+      wait_delay(fall);
+      void'(step(STEP_RING_PIN, 0));
+      wait_delay(RING_RESET_CYCLES * RING_PERIOD + 1.5);
+      void'(step(STEP_RING_PIN, 1));
+      void'(step(STEP_RING_WAIT, FIRST_RING_ACCESS - 1));
+      if (kind == CASE_CUT_READ) begin
+        void'(step(STEP_RING_PEEK, RING_BITS));
+        call(CALL_CHECK_CLEARED);
+      end
+
+      // the next capture at edge 5 after the release must deliver every flag
+      void'(step(STEP_RING_REQUEST, RING_CAPTURE));
+      expect_outcome(EXPECT_DONE, "capture after the ring reset not expected to complete");
+      void'(step(STEP_RING_PEEK, STATUS_BITS));
+      item = step(STEP_CHECK_STATUS, alignment);
+      item.argument = stale;
+      item.name = name;
+    endfunction
+
+    // Ring resets that cut a capture before its load, with the same reset alone, and flags set near a capture
+    function bit test_ring_reset_capture(int stage);
+      real falls [10];
+      int lones [13];
+      int index;
+
+      falls = '{0.6, 2.9, 5.3, 7.6, 9.4, 10.6, 12.9, 15.3, 17.6, 19.4};
+      lones = '{-8, -4, 0, 2, 4, 6, 8, 12, 16, 20, 26, 32, 40};
+      if (stage == 0) begin
+        start_run(random_config(2000, 9000, 1'b1));
+        capture_check();
+        ring_release_quiet = FIRST_RING_ACCESS - 1;
+        return 1'b1;
+      end
+
+      // each placement cut and alone, every other one also read before the next capture
+      index = stage - 1;
+      if (index < 3 * $size(falls)) begin
+        if (index % 3 == 2 && (index / 3) % 2 == 1)
+          return 1'b1;
+        reset_capture_case(index % 3, falls[index / 3], 0);
+        return 1'b1;
+      end
+      index -= 3 * $size(falls);
+      if (index < $size(lones)) begin
+        reset_capture_case(CASE_COPY_TO_LOAD, 0.0, lones[index]);
+        return 1'b1;
+      end
+      index -= $size(lones);
+      if (index < 2) begin
+        reset_capture_case(CASE_CUT_AFTER_COPY, index == 0 ? 12.9 : 2.9, index == 0 ? 6 : 4);
+        return 1'b1;
+      end
+      if (index == 2) begin
+        $display("ring_reset_capture: a flag set near a capture showed in the first capture %0d times, in the second %0d times",
+                 deliveries[0], deliveries[1]);
+        capture_check();
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function bit run_stage(int stage);
       case (test_name)
         "workload": return test_workload(stage);
@@ -3697,6 +4119,8 @@ module egcf_tb;
         "frame_reset": return test_frame_reset(stage);
         "resets": return test_resets(stage);
         "release_requests": return test_release_requests(stage);
+        "relock_majority": return test_relock_majority(stage);
+        "ring_reset_capture": return test_ring_reset_capture(stage);
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);
           $finish;
@@ -3834,6 +4258,7 @@ module egcf_tb;
     void'($value$plusargs("crossings=%d", tb.test_crossings));
     void'($value$plusargs("sweep=%d", tb.handshake_sweep));
     void'($value$plusargs("stride=%d", tb.release_stride));
+    void'($value$plusargs("errors=%d", tb.error_limit));
     tb.core_period = 0.891;
     void'($value$plusargs("period_ns=%f", tb.core_period));
     limit_us = 400;
