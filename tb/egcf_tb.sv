@@ -4106,6 +4106,23 @@ module egcf_tb;
       return 1'b0;
     endfunction
 
+    // Hold both resets and clear what a test leaves set, so that the next one starts as from power-up
+    function void next_test(string name);
+      $display("test %s done: %0d frames checked and %0d errors so far, both resets, then test %s", test_name,
+               frames_checked, errors, name);
+      test_name = name;
+      clean_streams = '0;
+      junk_level = 0;
+      checking = 1'b1;
+      measure_interval = 1'b0;
+      request_override = EXPECT_AUTO;
+      ring_release_quiet = RELEASE_WINDOW;
+      swept = 1'b0;
+      wait_delay(0.25);
+      void'(step(STEP_CORE_PIN, 0));
+      void'(step(STEP_RING_PIN, 0));
+    endfunction
+
     function bit run_stage(int stage);
       case (test_name)
         "workload": return test_workload(stage);
@@ -4247,6 +4264,8 @@ module egcf_tb;
   initial begin
     int limit_us;
     int stage;
+    int comma;
+    string tests;
 
     // read the run's options
     tb = new();
@@ -4273,13 +4292,25 @@ module egcf_tb;
       end
     join_none
     $display("test %s seed %0d core period %.3f ns", tb.test_name, tb.seed, tb.core_period);
+    stage = -1;
 
-    // run the test stage by stage
-    stage = 0;
-    while (tb.run_stage(stage)) begin
-      while (tb.steps.size() > 0)
-        execute(tb.steps.pop_front());
-      stage++;
+    // run each listed test stage by stage, with both resets between two tests
+    tests = tb.test_name;
+    while (tests.len() > 0) begin
+      comma = 0;
+      while (comma < tests.len() && tests[comma] != ",")
+        comma++;
+      if (stage >= 0)
+        tb.next_test(tests.substr(0, comma - 1));
+      else
+        tb.test_name = tests.substr(0, comma - 1);
+      tests = comma < tests.len() ? tests.substr(comma + 1, tests.len() - 1) : "";
+      stage = 0;
+      while (tb.run_stage(stage)) begin
+        while (tb.steps.size() > 0)
+          execute(tb.steps.pop_front());
+        stage++;
+      end
     end
     tb.finish_run();
   end
