@@ -8,6 +8,8 @@ package egcf_model;
   localparam int MIDDLE_CELLS = 32;
   localparam int PHASE_TOLERANCE = 3;
   localparam int LOCK_STREAMS = 6;
+  localparam int LEAVE_FIRST = 7;
+  localparam int LEAVE_LAST = 24;
 
   typedef bit [SUPERCELL_BITS-1:0] crossing_t [STREAMS][ROW_SUPERCELLS];
   typedef bit [63:0] frame_t [FRAME_WORDS];
@@ -270,6 +272,8 @@ package egcf_model;
     int phase;
     int launches;
     bit [STREAMS-1:0] recent [4];
+    bit [STREAMS-1:0] outside [4];
+    bit leaving;
     bit [STREAMS-1:0] window;
     bit [STREAMS-1:0] rejected;
     int flight_end;
@@ -293,8 +297,11 @@ package egcf_model;
       locked = 1'b0;
       phase = 0;
       launches = 0;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         recent[i] = '0;
+        outside[i] = '0;
+      end
+      leaving = 1'b0;
       window = '0;
       rejected = '0;
       flight_end = 0;
@@ -321,14 +328,16 @@ package egcf_model;
     function void step(int cycle, bit [STREAMS-1:0] starts);
       bit [STREAMS-1:0] seen;
       int offset;
+      bit tolerated;
 
       launched = 1'b0;
       rejected_now = '0;
       label = launches;
 
-      // unlock once the last launched crossing has left
-      if (locked && cycle > flight_end) begin
+      // unlock once the last word of the last launched crossing has left
+      if (locked && cycle >= flight_end) begin
         locked = 1'b0;
+        leaving = 1'b0;
         for (int i = 0; i < 4; i++)
           recent[i] = '0;
       end
@@ -345,8 +354,10 @@ package egcf_model;
           phase = cycle - PHASE_TOLERANCE;
           window = '0;
           launch(cycle - PHASE_TOLERANCE, seen);
-          for (int i = 0; i < 4; i++)
+          for (int i = 0; i < 4; i++) begin
             recent[i] = '0;
+            outside[i] = '0;
+          end
         end else begin
           rejected |= recent[0];
           rejected_now = recent[0];
@@ -354,14 +365,32 @@ package egcf_model;
         return;
       end
 
+      // a timer that has left its phase rejects every start until it unlocks
+      if (leaving) begin
+        rejected |= starts;
+        rejected_now = starts;
+        return;
+      end
+
       // accept starts within three cycles of a phase point
       offset = (cycle - phase) % CROSSING_CYCLES;
-      if (offset <= PHASE_TOLERANCE || offset >= CROSSING_CYCLES - PHASE_TOLERANCE)
+      tolerated = offset <= PHASE_TOLERANCE || offset >= CROSSING_CYCLES - PHASE_TOLERANCE;
+      if (tolerated)
         window |= starts;
       else begin
         rejected |= starts;
         rejected_now = starts;
       end
+
+      // leave the phase when six streams start together outside the tolerance
+      outside[0] = outside[1];
+      outside[1] = outside[2];
+      outside[2] = outside[3];
+      outside[3] = tolerated ? '0 : starts;
+      seen = outside[0] | outside[1] | outside[2] | outside[3];
+      if (offset >= LEAVE_FIRST && offset <= LEAVE_LAST && $countones(seen) >= LOCK_STREAMS)
+        leaving = 1'b1;
+
       if (offset == PHASE_TOLERANCE) begin
         if (window != '0)
           launch(cycle - PHASE_TOLERANCE, window);

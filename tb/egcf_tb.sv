@@ -59,10 +59,11 @@ module egcf_tb;
   localparam int PRODUCT_BLOCKS = COEFFICIENT_BITS + WORKING_POINTS;
   localparam int STALE_LEADS = 7;
 
-  // Relock runs: aligned crossings before the move, crossings in all, and the bound on the relock in crossing periods
+  // Relock runs: aligned crossings before the move, crossings in all, and the most cycles from a majority's
+  // first start at its new phase to its phase point
   localparam int RELOCK_ALIGNED = 4;
   localparam int RELOCK_CROSSINGS = 64;
-  localparam int RELOCK_BOUND = 4;
+  localparam int RELOCK_LIMIT = 84;
 
   // Ring reset against a capture: the restarted and the lone stream, and the kinds of case
   localparam int RESTART_STREAM = 5;
@@ -73,6 +74,7 @@ module egcf_tb;
   localparam int CASE_CUT_READ = 2;
   localparam int CASE_COPY_TO_LOAD = 3;
   localparam int CASE_CUT_AFTER_COPY = 4;
+  localparam int CASE_LOADED = 5;
 
   localparam int EXPECT_DONE = 0;
   localparam int EXPECT_REFUSED = 1;
@@ -1162,8 +1164,8 @@ module egcf_tb;
       if (side == 1 && relock_first_new < 0)
         relock_first_new = crossing;
 
-      // the phase must follow the majority within the bound, and only the majority
-      if (side == 0 && relock_moves && crossing >= relock_deadline)
+      // once the majority has moved the old phase launches nothing, and only the majority moves the phase
+      if (side == 0 && relock_moves && crossing > RELOCK_ALIGNED)
         relock_fault($sformatf("crossing %0d: frame at the old phase, %0d cycles after the majority moved", crossing,
                                CROSSING_CYCLES * (crossing - RELOCK_ALIGNED)));
       if (side == 1 && !relock_moves)
@@ -1332,6 +1334,13 @@ module egcf_tb;
       ring_times[ring_cycle % RING_LOG] = $realtime;
       if (ring_rst_n !== 1'b1) begin
         if (ring_low_edges == 0 && !episode_active) begin
+          // The ring side loads a capture at edge k + 3 and is cleared two edges after this one, so a reset first
+          // seen after edge k + 1 comes after the load, and the capture has cleared the flags it loaded.
+          if (request_wait > 0 && request_wait < REQUEST_CYCLES && request_kind == RING_CAPTURE
+              && request_expect == EXPECT_DONE) begin
+            sticky_alignment &= ~capture_image[STATUS_ALIGNMENT_LSB +: STREAMS];
+            sticky_stale &= ~capture_image[STATUS_STALE_LSB +: STREAMS];
+          end
           shadow = '0;
           shadow_known = '1;
           request_wait = 0;
@@ -3945,7 +3954,7 @@ module egcf_tb;
       relock_shift = shifts[index];
       relock_movers = movers[index];
       relock_moves = $countones(movers[index]) >= LOCK_STREAMS;
-      relock_deadline = RELOCK_ALIGNED + RELOCK_BOUND;
+      relock_deadline = RELOCK_ALIGNED + RELOCK_LIMIT / CROSSING_CYCLES;
       relock_first_new = -1;
       relock_faults = 0;
       foreach (relock_seen[side, k])
@@ -4000,6 +4009,7 @@ module egcf_tb;
         CASE_CONTROL: name = $sformatf("ring reset %.1f ns after edge k-1 without a capture", fall);
         CASE_CUT_READ: name = $sformatf("ring reset %.1f ns after edge k-1 cuts the capture, ring read before the next", fall);
         CASE_COPY_TO_LOAD: name = $sformatf("stream %0d starts alone %0d core cycles after the capture edge", LONE_STREAM, lone);
+        CASE_LOADED: name = $sformatf("ring reset %.1f ns after edge k-1 clears the ring after the capture's load", fall);
         default: name = $sformatf("stream %0d starts alone %0d core cycles after the capture edge, ring reset %.1f ns after edge k-1",
                                   LONE_STREAM, lone, fall);
       endcase
@@ -4055,7 +4065,11 @@ module egcf_tb;
         call(CALL_CHECK_CLEARED);
       end
 
-      // the next capture at edge 5 after the release must deliver every flag
+      // the next capture at edge 5 after the release must deliver every flag that no loaded capture took
+      if (kind == CASE_LOADED) begin
+        alignment = '0;
+        stale = '0;
+      end
       void'(step(STEP_RING_REQUEST, RING_CAPTURE));
       expect_outcome(EXPECT_DONE, "capture after the ring reset not expected to complete");
       void'(step(STEP_RING_PEEK, STATUS_BITS));
@@ -4064,7 +4078,8 @@ module egcf_tb;
       item.name = name;
     endfunction
 
-    // Ring resets that cut a capture before its load, with the same reset alone, and flags set near a capture
+    // Ring resets that cut a capture before its load or clear the ring after it, the same resets alone, and flags
+    // set near a capture
     function bit test_ring_reset_capture(int stage);
       real falls [10];
       int lones [13];
@@ -4097,7 +4112,13 @@ module egcf_tb;
         reset_capture_case(CASE_CUT_AFTER_COPY, index == 0 ? 12.9 : 2.9, index == 0 ? 6 : 4);
         return 1'b1;
       end
-      if (index == 2) begin
+
+      // a reset first seen at edge k + 2 clears the ring side at edge k + 4, after the load at k + 3
+      if (index < 4) begin
+        reset_capture_case(CASE_LOADED, index == 2 ? 21.4 : 26.3, 0);
+        return 1'b1;
+      end
+      if (index == 4) begin
         $display("ring_reset_capture: a flag set near a capture showed in the first capture %0d times, in the second %0d times",
                  deliveries[0], deliveries[1]);
         capture_check();
