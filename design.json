@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ties",
+      "+test=ties,freshness",
       "+test=saturation",
-      "+test=alignment",
-      "+test=late",
-      "+test=freshness",
+      "+test=alignment,late",
       "+test=ring",
       "+test=handshake",
       "+test=frame_reset",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=release_requests"
+      "+test=release_requests",
+      "+test=relock_majority",
+      "+test=ring_reset_capture"
     ]
   },
   "spec": "doc/specification.rst",
