@@ -3917,23 +3917,25 @@ module egcf_tb;
 
     // Streams that leave the locked phase together, the majority or not, crossing after crossing
     function bit test_relock_majority(int stage);
-      bit [STREAMS-1:0] movers [7];
-      int shifts [7];
-      int spreads [7];
-      string names [7];
+      bit [STREAMS-1:0] movers [9];
+      int shifts [9];
+      int spreads [9];
+      string names [9];
       int offsets [STREAMS];
       int phase;
       int index;
       int spread;
 
-      movers = '{10'h3fe, 10'h1ff, 10'h3bb, 10'h36d, 10'h1d6, 10'h2aa, 10'h3e0};
-      shifts = '{14, 7, 21, 10, 14, 14, 5};
-      spreads = '{0, 0, 0, 3, 0, 0, 3};
+      movers = '{10'h3fe, 10'h1ff, 10'h3bb, 10'h36d, 10'h1d6, 10'h3f7, 10'h2ef, 10'h2aa, 10'h3e0};
+      shifts = '{14, 7, 21, 10, 14, 4, 24, 14, 5};
+      spreads = '{0, 0, 0, 3, 0, 0, 0, 0, 3};
       names = '{"stream 0 stays, nine streams move 14 cycles later",
                 "halo stream 9 stays, nine streams move 7 cycles later",
                 "streams 2 and 6 stay, eight streams move 21 cycles later",
                 "streams 1, 4 and 7 stay, seven streams move 10 to 13 cycles later",
                 "streams 0, 3, 5 and 9 stay, six streams move 14 cycles later",
+                "stream 3 stays, nine streams move 4 cycles later",
+                "streams 4 and 8 stay, eight streams move 24 cycles later",
                 "odd streams move 14 cycles later, five against five",
                 "streams 5 to 9 move 5 to 8 cycles later, five against five"};
       if (stage == 0) begin
