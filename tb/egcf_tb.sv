@@ -3581,9 +3581,10 @@ module egcf_tb;
       return 1'b0;
     endfunction
 
-    // Watched requests that meet a core reset of minimum length, the reset falling from lead_low to
-    // lead_high core cycles after the request edge, at ring periods from 10 ns up to the 15.9 ns that the
-    // minimum core reset allows. Returns 0 once the sweep is done.
+    // Watched requests that meet a core reset of 16 cycles, the reset falling from lead_low to
+    // lead_high core cycles after the request edge, at ring periods from 10 ns up to 15.9 ns. Above
+    // 14.2 ns the specified minimum is one ring period, so the longer periods try a single reset below
+    // it. Returns 0 once the sweep is done.
     function bit request_sweep(int index, int lead_low, int lead_high);
       int trials;
       int trial;
@@ -3651,9 +3652,9 @@ module egcf_tb;
         sweep_planned++;
     endfunction
 
-    // Requests against the end of a core reset, a ring reset and both, at ring periods up to the 15.9 ns
-    // that the minimum core reset allows. A stride above 1 takes every stride-th place, another set at
-    // each period, so the periods together cover every place.
+    // Requests against the end of a core reset, a ring reset and both, at ring periods up to 15.9 ns,
+    // with 16-cycle core resets also where one ring period is longer. A stride above 1 takes every
+    // stride-th place, another set at each period, so the periods together cover every place.
     function void plan_sweep();
       real periods [4];
       int low;
