@@ -231,6 +231,47 @@ foreach net [$block getNets] {
 puts "cts: $repeater_count repeaters on the upper tree"
 global_connect
 
+# move the tree's cells off the rails' ends beside the macros
+# The rows stop 2 um from each macro's side, and their M1 and M2 rails first meet an M5 strap
+# up to one strap pitch (5.4 um) further on. A tap at such a rail's end drew the top's worst VSS
+# drop, 11.4 mV, of which 5.5 mV lay along the rail, so every tree cell that ends within that
+# reach of a macro's side moves out of it, away from the macro.
+set row_halo [expr {round(2.0 * $units)}]
+set rail_reach [expr {round(5.4 * $units)}]
+set core_box [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]]} {
+    continue
+  }
+  foreach macro $macro_boxes {
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$macro yMin] - $row_halo || [$box yMin] >= [$macro yMax] + $row_halo} {
+      continue
+    }
+    set east_gap [expr {[$box xMin] - [$macro xMax]}]
+    set west_gap [expr {[$macro xMin] - [$box xMax]}]
+    if {$east_gap >= 0 && $east_gap < $row_halo + $rail_reach} {
+      set x [expr {[$macro xMax] + $row_halo + $rail_reach}]
+    } elseif {$west_gap >= 0 && $west_gap < $row_halo + $rail_reach} {
+      set x [expr {[$macro xMin] - $row_halo - $rail_reach - [$box getDX]}]
+    } else {
+      continue
+    }
+    if {$x >= [$core_box xMin] && $x + [$box getDX] <= [$core_box xMax]} {
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved tree cells moved off the rails' ends beside the macros"
+
 # insert a delay buffer ahead of an input pin
 set delay_count 0
 proc insert_ahead {iterm} {
