@@ -74,7 +74,32 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # legalize
-detailed_placement
+# A cell between a fence's registers and its port buffer stays outside the fence, and the placer
+# can draw it so far into the fence that the legalizer finds no site within reach (DPL-0036 on
+# the inverter ahead of ring_dout's buffer, with views of the placed tile). If legalizing stops,
+# the drivers of the fences' port buffers join their fences and the cells are legalized again.
+if {[catch {detailed_placement} message]} {
+  puts "place: legalizing stopped ($message)"
+  foreach group [$block getGroups] {
+    foreach buffer [$group getInsts] {
+      if {[[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+        continue
+      }
+      set net [[$buffer findITerm A] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL"} {
+          $group addInst $driver
+          puts "place: [$driver getName] joins fence [$group getName]"
+        }
+      }
+    }
+  }
+  detailed_placement
+}
 
 # repair setup
 # The margin keeps 30 ps in hand for the clock tree and routing.
