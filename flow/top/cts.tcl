@@ -167,9 +167,10 @@ dict for {group pins} $groups {
 }
 global_connect
 
-# repeat the long wires of the upper tree
+# repeat the long wires of the upper tree and the regions
 # No buffer drives more than 60 um of wire to one load, since the root's net reached 165 ps of
-# slew at SS with 140 um, against the 89 ps limit. Each far load gets its own chain, along
+# slew at SS with 140 um, against the 89 ps limit, and a region's net 201 ps at three leaves in
+# the channel south of the middle level, whose flops then came 59 ps after the mean. Each far load gets its own chain, along
 # x first and then y, or y first where order says so (for the register files' taps, every load
 # whose name matches the pattern), which keeps the chains off the tiles and register files.
 set repeater_span [expr {60 * $units}]
@@ -224,7 +225,7 @@ repeat_wire $macro_root_net y
 repeat_wire $register_root_net y clock_macro_tap*
 foreach net [$block getNets] {
   if {[string match clock_core_trunk_*_net [$net getName]] || [string match clock_macro_group*_net [$net getName]]
-      || [string match clock_ring_root*_net [$net getName]]} {
+      || [string match clock_ring_root*_net [$net getName]] || [string match clock_*_region_*_net [$net getName]]} {
     repeat_wire $net x
   }
 }
@@ -233,15 +234,18 @@ global_connect
 
 # move the tree's cells off the rails' ends beside the macros
 # The rows stop 2 um from each macro's side, and their M1 and M2 rails first meet an M5 strap
-# up to one strap pitch (5.4 um) further on. A tap at such a rail's end drew the top's worst VSS
-# drop, 11.4 mV, of which 5.5 mV lay along the rail, so every tree cell that ends within that
-# reach of a macro's side moves out of it, away from the macro.
+# up to one strap pitch (5.4 um) further on. A tap legalized to such a rail's end drew the top's
+# worst VSS drop, 11.4 mV, of which 5.5 mV lay along the rail. Every tree cell that overlaps a
+# register file's rows or ends within that reach of its side, the taps placed at their pins
+# among them, moves to the nearer side, one strap pitch beyond the rows' cut. The tiles are left
+# out: a tree cell over a tile goes to the rows above or below it, and moved sideways across a
+# tile's width, the cells lengthened the tree by some 35 ps.
 set row_halo [expr {round(2.0 * $units)}]
 set rail_reach [expr {round(5.4 * $units)}]
 set core_box [$block getCoreArea]
 set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
     lappend macro_boxes [$inst getBBox]
   }
 }
@@ -255,19 +259,16 @@ foreach inst [$block getInsts] {
     if {[$box yMax] <= [$macro yMin] - $row_halo || [$box yMin] >= [$macro yMax] + $row_halo} {
       continue
     }
-    set east_gap [expr {[$box xMin] - [$macro xMax]}]
-    set west_gap [expr {[$macro xMin] - [$box xMax]}]
-    if {$east_gap >= 0 && $east_gap < $row_halo + $rail_reach} {
-      set x [expr {[$macro xMax] + $row_halo + $rail_reach}]
-    } elseif {$west_gap >= 0 && $west_gap < $row_halo + $rail_reach} {
-      set x [expr {[$macro xMin] - $row_halo - $rail_reach - [$box getDX]}]
-    } else {
+    set east_x [expr {[$macro xMax] + $row_halo + $rail_reach}]
+    set west_x [expr {[$macro xMin] - $row_halo - $rail_reach - [$box getDX]}]
+    if {[$box xMin] >= $east_x || [$box xMin] <= $west_x} {
       continue
     }
-    if {$x >= [$core_box xMin] && $x + [$box getDX] <= [$core_box xMax]} {
-      $inst setLocation $x [$box yMin]
-      incr moved
-    }
+    set east_x [expr {min($east_x, [$core_box xMax] - [$box getDX])}]
+    set west_x [expr {max($west_x, [$core_box xMin])}]
+    set x [expr {$east_x - [$box xMin] < [$box xMin] - $west_x ? $east_x : $west_x}]
+    $inst setLocation $x [$box yMin]
+    incr moved
   }
 }
 puts "cts: $moved tree cells moved off the rails' ends beside the macros"
