@@ -24,6 +24,19 @@ request does around a core reset is given in *RUACANA-EGCF interface*,
 sections Resets and Where requests meet.
 
 
+Main after release 1.1
+======================
+
+Main adds two RTL mends (design review A5 and A6). The crossing timer
+follows six or more streams that move to a new phase together, and a
+capture that a ring reset cuts before the ring is loaded clears no sticky
+flag. *RUACANA-EGCF interface*, sections Crossing timer and Configuration
+ring, give the rules. Main's layout is a new one, with the clock trees of
+release 1.2, and is not signed off yet (the README gives its status). Its
+ports, pins, outline and keep-out are release 1.1's. The tile's registers
+sit 146.0 ps (SS) and 94.1 ps (FF) behind its clock pin, and the top's
+417.4 ps and 270.3 ps behind ``core_clk``'s pin (run 039, flat timing).
+
 Hand-off views
 ==============
 
@@ -72,8 +85,8 @@ northeast corner.
 =============================  ===========================================
 Item                           Value (um)
 =============================  ===========================================
-Outline                        385.92 x 275.66
-Keep-out, lower left corner    x = 289.44, y = 183.77
+Outline                        385.92 x 275.66 (275.657 in the LEF)
+Keep-out, lower left corner    x = 289.440, y = 183.771
 Keep-out, size                 96.48 x 91.89
 =============================  ===========================================
 

@@ -531,10 +531,13 @@ regional buffer of the free flops, which drives up to eight leaves, and each
 leaf is a BUFx16f of up to 28 flops within 40 um. Every tree cell is SLVT.
 One group buffer for each row of tiles drives a tap buffer by each tile's
 clock pin, and the register files hang on the registers' root through taps
-of their own. Wires longer than 60 um get repeaters, since the root's net
-reached 165 ps of slew at SS with 140 um, and every chain from the pin
+of their own. Wires longer than 60 um get repeaters, the regions' nets
+among them, since the root's net reached 165 ps of slew at SS with 140 um and
+a region's net 201 ps at three far leaves (run 039). Every chain from the pin
 buffer runs down the channel and turns on a repeater, so that no clock wire
-crosses a tile. The regions are balanced with BUFx2 delay buffers on the
+crosses a tile. No tree cell stands within 7.4 um of a register file's side,
+where the rows' rails have not yet met an M5 strap: at such a rail's end a
+tap drew the top's worst VSS drop (run 039). The regions are balanced with BUFx2 delay buffers on the
 mean of their arrivals at SS and FF, because the far regions' wires do not
 speed up at FF as the cells do. For the same reason no tap can meet its
 target at both corners. Each tap therefore gets delay buffers until its

@@ -49,3 +49,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 036,egcf_top,clock slew,,,,,,,,"a69678d clock-path slew on run 031's release 1.1 top with a 90 ps test limit: worst 164.9 ps at SS (clock_core_trunk_0/A), 16 pins over; 2 clock pins without extracted wire"
 037,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,,"ec9dd41, release 1.2 tile tree (three SLVT stages) in a development build: mean arrival 146.0 ps SS, 4 hold cells, clock power 1.114 mW; record fails on power (4.3117 mW)"
 038,egcf_top,signoff,3.2,0.0,5.0,0,0,4228.7,28362,"74f0f52, release 1.2 top tree (SLVT, 60 um repeaters) on run 037's tile in a development build: mean arrival 436.5 ps SS, 1431 hold cells, clock power 6.310 mW, power 129.85 mW; ir (VSS 1.62%), levels and record fail"
+039,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,25856,"705d72d tile flow on a new machine, the same figures as run 037 build 3; SIGNOFF PASS with --record (power 4.3117 mW)"
+039-probe,egcf_top,signoff,3.1,0.0,5.1,,,,,"56c8f64, RTL before the A5/A6 mends, beside build 1: ir VSS 1.6239% at clock_macro_tap3_7, a tap at a row's end beside a register file"
+039-b1,egcf_top,signoff,5.2,0.0,5.3,,,,,"787fc93, RTL with the A5/A6 mends: ir VSS 1.5764% at clock_core_free_leaf_49; port skew 49.7 ps at a scan chain's first flop"
+039-b2,egcf_top,signoff,5.6,0.0,5.3,0,0,4166.1,27510,"84b4b46, tree cells moved off the rows' ends: ir VSS 1.5167% at clock_core_free_region_5; port skew 59.4 ps; clock slew 201 ps at three leaves; levels (tile run before the mends); flat +5.1/+5.3 ps"

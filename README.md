@@ -23,11 +23,35 @@ It was built from commit 124107a, which still builds it: `make signoff` there
 rebuilds release 1.0's top and patches the configuration ring fix into it
 (design review A4). The table below gives its figures.
 
-Release 1.2, with shorter clock trees at both levels, is in development on
-main and is not signed off. The top is now built from `rtl/`, which holds
-the ring fix, with no patch stage. Both levels' trees are three stages of
-SLVT clock cells below their roots. In development builds (runs 037 and 038,
-not clean checkouts) against release 1.1:
+Main holds two RTL mends made after release 1.1. The crossing timer leaves
+a phase that six or more streams have left and relocks on them, where one
+stream left behind used to hold it (design review A5). Only a capture that
+the ring side loads clears the sticky flags, where a ring reset during a
+capture used to lose them (A6). The bench's `relock_majority` and
+`ring_reset_capture` runs fail without the mends and pass with them, and
+sign-off's function group passes on main (run 039).
+
+The layout of these mends is not signed off yet. Run 039 laid both levels
+out once with main's flow in a development build folder:
+
+| figure | tile | top (build 2, commit 84b4b46) |
+|---|---|---|
+| sign-off | SIGNOFF PASS (27 passed) | FAIL: `ir`, `clocks`, `levels` |
+| setup / hold WNS | +5.1 / +7.6 ps | +5.6 / +5.3 ps; flat +5.1 ps SS / +5.3 ps FF |
+| static drop, limit | 0.41% of 0.5% | VSS 1.5167% of 1.5%, at a clock buffer at the end of a row beside a register file |
+| port skew, limit 44.55 ps | met | 59.4 ps at a scan chain's first flop, whose leaf sees 201 ps of clock slew |
+| hand-off views, scan shift, floorplan, Vt mix | pass | pass (20 chains) |
+
+Commit 23370f7 changes the top's tree stage for both causes (the register
+files' tree cells move off the rows' ends, the regions' nets get repeaters)
+and has not been laid out. `levels` fails because the tile's sign-off in
+that build predated the RTL mends, which its bench includes.
+
+The clock trees are those of release 1.2, which is in development on main
+and not signed off. The top is built from `rtl/` with no patch stage, and
+both levels' trees are three stages of SLVT clock cells below their roots.
+In development builds (runs 037 and 038, not clean checkouts) against
+release 1.1:
 
 | figure (sign-off unless noted) | release 1.1 | release 1.2 build | target |
 |---|---|---|---|
@@ -42,9 +66,9 @@ not clean checkouts) against release 1.1:
 | clock-path slew at 89 ps, every pin, corner and mode | no limit | both levels pass | met |
 | routed cells, top | 28,297 | 28,362 | not more |
 
-The SLVT clock cells shortened the trees but raised their internal power,
-so both levels fail sign-off's `record` check on power, and the top's VSS
-drop (1.62%) is over its 1.5%. The clock-tree stages now time the shift mode
+The SLVT clock cells shortened the trees but raised their internal power.
+The tile's 4.31 mW, against release 1.1's 4.06 mW, is now its recorded
+sign-off figure (run 039). The clock-tree stages now time the shift mode
 from the committed constraints (run 035), the top route's repair rounds
 route only the nets they change and repeat (run 034), and `make signoff`
 runs two new checks: the clock-path slew (run 036) and the clock and power
@@ -107,8 +131,8 @@ the release notes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module a file (release 1.1's, frozen for release 1.2) |
-| `eco/` | the RTL change from release 1.0 to 1.1, which `rtl/` holds |
+| `rtl/` | the SystemVerilog RTL, one module a file |
+| `eco/` | the RTL change from release 1.0 to 1.1, which `rtl/` holds; it applies at release 1.1's commit, 124107a, and is used by no build on main |
 | `designs/` | the tile's design description for sign-off (the top's is `design.json`) |
 | `sim/` | the simulation model of the register-file macro, and models of the kit cells that the proofs and the bench scripts read |
 | `formal/` | proofs and bounded checks of the mutants that the bench leaves |
