@@ -30,7 +30,9 @@ repeated that build's figures exactly: setup +5.1 ps, hold +7.6 ps, power
 hold-repair cells. ``signoff run signoff/egcf_tile.toml`` failed only
 ``record``, whose figures were still release 1.1's (power 4.0614 mW), so it
 was run again with ``--record`` and gave ``SIGNOFF PASS egcf_tile: 27
-passed``. Utilization, floorplan, scan shift (2 chains), clock-path slew,
+passed``. The tile is tested through the top's bench, so its run was made a
+third time once the RTL mends were in: ``SIGNOFF PASS egcf_tile: 28
+passed``, its figures within 2% of those recorded. Utilization, floorplan, scan shift (2 chains), clock-path slew,
 Vt mix and the clock report pass on it.
 
 The top
@@ -48,7 +50,7 @@ probe      56c8f64   run 038's (RTL before the    +3.1 / +5.1     ``ir``: VSS 1.
 2          84b4b46   tree cells moved off the     +5.6 / +3.5     ``ir``: VSS 1.5167% at
                      rows' ends (105 cells)                       ``clock_core_free_region_5``;
                                                                   ``clocks``: port skew 59.4 ps
-3          23370f7   register files only, cells   not finished    not run
+3          23370f7   register files only, cells   +5.8 / +5.0     ``clocks``: port skew 65.6 ps
                      over them too; regions'
                      nets repeated
 =========  ========  ===========================  ==============  ==========================================
@@ -79,7 +81,15 @@ the mean at SS in build 2 (49.7 ps in build 1), against 44.55 ps. Its leaf
 and two others hang on one regional buffer whose net reached 201 ps of
 slew at them, against the 89 ps clock-path limit (``make
 top-clock-slew``, build 2, every corner and mode). In build 3 the regions'
-nets get the upper tree's 60 um repeaters (71 repeaters against 61).
+nets got the upper tree's 60 um repeaters (71 repeaters against 61), and the
+flop came 65.6 ps after the mean all the same. The leaf stands in the channel
+south of the middle level (x = 34.2, y = 72.9 um) and its region in the
+spine (x = 50.2, y = 137.2 um), so the wire between them crosses the
+middle-level tile T5. The repeater that the chain puts on that wire lands
+over the tile, and the legalizer moves it back to the spine's edge, so the
+wire across the tile is still unbuffered and detours round it. A leaf below
+the middle level needs its wire planned through the channels between the
+tiles, as the pin buffer's chains are; that is not done.
 
 Build 2 in full
 ---------------
@@ -108,6 +118,23 @@ Vt mix, core          PASS     96.91% RVT; TT leakage 274.3 uW before the
                                Vt stage, 210.9 uW after (cells)
 ====================  =======  ============================================
 
+Build 3
+-------
+
+Build 3's sign-off (``--record``) failed ``clocks`` (the port skew above,
+65.6 ps at SS, 63.3 ps at TT, 63.2 ps at FF) and passed static drop: VSS
+1.33%, 9.28 mV (sign-off's log). Its hand-off views were built and agree,
+and the floorplan check passes on it. Its databases are the ones in the
+build folder at the end of this run.
+
+While build 3's own checks ran, a ``scripts/signoff_all.sh`` started with
+``THREADS=4`` rebuilt the tile's place and tree stages, since the tile's
+stage keys hold the thread count. It was stopped during the tile's route
+stage, before any later database was written. The keys were written again
+at ``THREADS=8``, the place and tree stages run again at 8 threads, and the
+later stages' outputs touched in order. The tile's final database, GDS and
+views, which the top and sign-off read, were not rewritten.
+
 The top's placement script gained a retry after this build (commit
 f0f7013): if legalizing stops, the drivers of the fences' port buffers
 join their fences and the cells are legalized again. CI's top, placed on
@@ -132,8 +159,8 @@ of both levels.
 Not done
 --------
 
-Build 3 had not finished its tree stage's route when this record was
-written, so neither level's layout of these mends is signed off. Flat
-timing, the hand-off views and the own checks above were run on build 2.
+The top of these mends is not signed off: every build failed sign-off.
+Flat timing, scan shift, clock-path slew and the Vt mix were run on build 2;
+on build 3 they had not finished when this record was written.
 ``make signoff`` was not run as one command in this build folder, nor in a
 clean checkout; its steps were run one by one as listed.

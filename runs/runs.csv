@@ -53,3 +53,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 039-probe,egcf_top,signoff,3.1,0.0,5.1,,,,,"56c8f64, RTL before the A5/A6 mends, beside build 1: ir VSS 1.6239% at clock_macro_tap3_7, a tap at a row's end beside a register file"
 039-b1,egcf_top,signoff,5.2,0.0,5.3,,,,,"787fc93, RTL with the A5/A6 mends: ir VSS 1.5764% at clock_core_free_leaf_49; port skew 49.7 ps at a scan chain's first flop"
 039-b2,egcf_top,signoff,5.6,0.0,5.3,0,0,4166.1,27510,"84b4b46, tree cells moved off the rows' ends: ir VSS 1.5167% at clock_core_free_region_5; port skew 59.4 ps; clock slew 201 ps at three leaves; levels (tile run before the mends); flat +5.1/+5.3 ps"
+039-b3,egcf_top,signoff,5.8,0.0,5.0,,,,,"23370f7, register files' tree cells moved off the rows' ends, regions repeated: ir passes (VSS 1.33%); port skew 65.6 ps at the scan chain's first flop, whose leaf is fed across tile T5"

@@ -32,20 +32,22 @@ capture used to lose them (A6). The bench's `relock_majority` and
 sign-off's function group passes on main (run 039).
 
 The layout of these mends is not signed off yet. Run 039 laid both levels
-out once with main's flow in a development build folder:
+out with main's flow in a development build folder, the top three times:
 
-| figure | tile | top (build 2, commit 84b4b46) |
+| figure | tile | top (build 3, commit 23370f7) |
 |---|---|---|
-| sign-off | SIGNOFF PASS (27 passed) | FAIL: `ir`, `clocks`, `levels` |
-| setup / hold WNS | +5.1 / +7.6 ps | +5.6 / +5.3 ps; flat +5.1 ps SS / +5.3 ps FF |
-| static drop, limit | 0.41% of 0.5% | VSS 1.5167% of 1.5%, at a clock buffer at the end of a row beside a register file |
-| port skew, limit 44.55 ps | met | 59.4 ps at a scan chain's first flop, whose leaf sees 201 ps of clock slew |
-| hand-off views, scan shift, floorplan, Vt mix | pass | pass (20 chains) |
+| sign-off | SIGNOFF PASS (28 passed) | FAIL: `clocks` (port skew) |
+| setup / hold WNS | +5.1 / +7.6 ps | +5.8 / +5.0 ps at the last stage |
+| static drop, limit | 0.41% of 0.5% | VSS 1.33% of 1.5% (builds 1 and 2: 1.58%, 1.52%) |
+| port skew, limit 44.55 ps | met | 65.6 ps at a scan chain's first flop |
+| hand-off views, floorplan | pass | pass |
 
-Commit 23370f7 changes the top's tree stage for both causes (the register
-files' tree cells move off the rows' ends, the regions' nets get repeaters)
-and has not been laid out. `levels` fails because the tile's sign-off in
-that build predated the RTL mends, which its bench includes.
+The port-skew miss is one flop on a leaf in the channel south of the
+middle-level tiles, fed from its region in the spine by a wire that crosses
+tile T5 unbuffered. Planning such wires through the channels between the
+tiles is the next change to the top's tree stage. Build 2 (commit 84b4b46)
+also passed flat timing (+5.1 ps setup at SS, +5.3 ps hold at FF), scan
+shift through 20 chains and the Vt mix.
 
 The clock trees are those of release 1.2, which is in development on main
 and not signed off. The top is built from `rtl/` with no patch stage, and
