@@ -35,8 +35,8 @@ ring, give the rules. Main's layout is a new one, with the clock trees of
 release 1.2, and is not signed off yet (the README gives its status). Its
 ports, pins, outline and keep-out are release 1.1's. The tile's registers
 sit 146.0 ps (SS) and 94.1 ps (FF) behind its clock pin, and the top's
-417.4 ps and 270.3 ps behind ``core_clk``'s pin (run 039, flat timing of
-its second top).
+412.8 ps and 265.2 ps behind ``core_clk``'s pin (run 039, flat timing of
+its third top).
 
 Hand-off views
 ==============

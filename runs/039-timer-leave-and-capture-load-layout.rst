@@ -124,7 +124,11 @@ Build 3
 Build 3's sign-off (``--record``) failed ``clocks`` (the port skew above,
 65.6 ps at SS, 63.3 ps at TT, 63.2 ps at FF) and passed static drop: VSS
 1.33%, 9.28 mV (sign-off's log). Its hand-off views were built and agree,
-and the floorplan check passes on it. Its databases are the ones in the
+and the floorplan check, scan shift (20 chains), flat timing (setup +5.1 ps
+at SS, hold +5.0 ps at FF, top registers 412.8 / 265.2 ps mean) and the Vt
+mix pass on it. The clock-path slew check fails: 175.3 ps at
+``clock_repeater46/A``, one of the new repeaters on that region's wire, 3
+pins over 89 ps in every corner and mode. Its databases are the ones in the
 build folder at the end of this run.
 
 While build 3's own checks ran, a ``scripts/signoff_all.sh`` started with
@@ -160,7 +164,8 @@ Not done
 --------
 
 The top of these mends is not signed off: every build failed sign-off.
-Flat timing, scan shift, clock-path slew and the Vt mix were run on build 2;
-on build 3 they had not finished when this record was written.
+Build 3's sign-off had not reached its verdict line when this record was
+written (its ``drc``, ``levels`` and ``record`` checks were still to
+report), and the core's Vt report and the clock report were not run on it.
 ``make signoff`` was not run as one command in this build folder, nor in a
 clean checkout; its steps were run one by one as listed.

@@ -40,14 +40,14 @@ out with main's flow in a development build folder, the top three times:
 | setup / hold WNS | +5.1 / +7.6 ps | +5.8 / +5.0 ps at the last stage |
 | static drop, limit | 0.41% of 0.5% | VSS 1.33% of 1.5% (builds 1 and 2: 1.58%, 1.52%) |
 | port skew, limit 44.55 ps | met | 65.6 ps at a scan chain's first flop |
-| hand-off views, floorplan | pass | pass |
+| clock-path slew at 89 ps (own check) | pass | FAIL: 175.3 ps at a region's repeater, 3 pins |
+| flat timing, setup SS / hold FF | | +5.1 / +5.0 ps |
+| hand-off views, floorplan, scan shift (20 chains), Vt mix | pass | pass |
 
-The port-skew miss is one flop on a leaf in the channel south of the
+The port-skew and slew misses are one leaf in the channel south of the
 middle-level tiles, fed from its region in the spine by a wire that crosses
-tile T5 unbuffered. Planning such wires through the channels between the
-tiles is the next change to the top's tree stage. Build 2 (commit 84b4b46)
-also passed flat timing (+5.1 ps setup at SS, +5.3 ps hold at FF), scan
-shift through 20 chains and the Vt mix.
+tile T5 with no repeater on it. Planning such wires through the channels
+between the tiles is the next change to the top's tree stage.
 
 The clock trees are those of release 1.2, which is in development on main
 and not signed off. The top is built from `rtl/` with no patch stage, and
