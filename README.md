@@ -41,7 +41,7 @@ out with main's flow in a development build folder, the top three times:
 | static drop, limit | 0.41% of 0.5% | VSS 1.33% of 1.5% (builds 1 and 2: 1.58%, 1.52%) |
 | port skew, limit 44.55 ps | met | 65.6 ps at a scan chain's first flop |
 | clock-path slew at 89 ps (own check) | pass | FAIL: 175.3 ps at a region's repeater, 3 pins |
-| flat timing, setup SS / hold FF | | +5.1 / +5.0 ps |
+| flat timing, setup SS / hold FF | (with the top) | +5.1 / +5.0 ps |
 | hand-off views, floorplan, scan shift (20 chains), Vt mix | pass | pass |
 
 The port-skew and slew misses are one leaf in the channel south of the
