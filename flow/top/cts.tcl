@@ -37,12 +37,45 @@ foreach clock {core_clk ring_clk} {
 }
 puts "cts: [llength $macro_pins] macro clock pins detached"
 
+# the middle level's band and the gaps beside and between its tiles
+# The middle level has no rows: its vertical channels and the margins beside it hold wires only,
+# so a tree cell can stand only above it (the spine) or below it (the channel north of the south
+# level). The band runs from the bottom to the top of the middle-level tiles, and each gap is the
+# x of the middle of a free strip of the core beside or between them.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match tile* [plain_name $inst]]} {
+    set box [$inst getBBox]
+    lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set level_bottoms [lsort -integer -unique [lmap box $tile_boxes {lindex $box 1}]]
+if {[llength $level_bottoms] != 3} {
+  error "cts: expected three levels of tiles, found bottoms at $level_bottoms"
+}
+set middle_boxes [lsort -integer -index 0 [lsearch -all -inline -exact -index 1 $tile_boxes [lindex $level_bottoms 1]]]
+set band_bottom [lindex $middle_boxes 0 1]
+set band_top [lindex $middle_boxes 0 3]
+set core_box [$block getCoreArea]
+set edges [list [$core_box xMin]]
+foreach box $middle_boxes {
+  lappend edges [lindex $box 0] [lindex $box 2]
+}
+lappend edges [$core_box xMax]
+set band_gaps [lmap {west east} $edges {expr {($west + $east) / 2}}]
+puts [format "cts: middle level from %.2f to %.2f um, gaps at x = %s um" [expr {double($band_bottom) / $units}] \
+  [expr {double($band_top) / $units}] [join [lmap x $band_gaps {format %.2f [expr {double($x) / $units}]}] {, }]]
+
 # tree of one clock's registers
 # Each branch has the same depth below the root: a trunk, then a clock gate or a regional buffer,
 # then a leaf buffer by its flops. The gates and the regional buffers stand by their leaves and
 # the trunks by their gates and regions, so that the long wires are driven by the strongest cells.
+# Leaves below the middle level get regional buffers of their own there, which hang on the root
+# by a chain through a gap (see repeat_wire): a region in the spine reached them only by a wire
+# that went round a middle-level tile unrepeated (130 um, 175 ps of slew at SS), and their flops
+# came 66 ps after the mean, against sign-off's 44.55 ps for registers on port paths.
 proc register_tree {clock prefix trunk_fanout} {
-  global block leaf_master drive_master large_gate_master small_gate_master leaf_fanout leaf_span
+  global block leaf_master drive_master large_gate_master small_gate_master leaf_fanout leaf_span band_bottom
   set clock_net [[$block findBTerm $clock] getNet]
   set regions {}
 
@@ -59,6 +92,12 @@ proc register_tree {clock prefix trunk_fanout} {
     set leaves [build_level $gated $flops $leaf_fanout $leaf_master ${prefix}_gate${index}_leaf $leaf_span]
     place_at $gate {*}[mean_place $leaves]
     lappend regions $gate
+    foreach leaf $leaves {
+      if {[lindex $leaf 2] < $band_bottom} {
+        puts "cts: warning: [$gate getName] has a leaf below the middle level, which its wire reaches round a tile"
+        break
+      }
+    }
     puts "cts: [$gate getName] ([[$gate getMaster] getName]) drives [llength $leaves] leaves"
     incr index
   }
@@ -74,14 +113,32 @@ proc register_tree {clock prefix trunk_fanout} {
     }
   }
   set leaves [build_level $free_net $free_loads $leaf_fanout $leaf_master ${prefix}_free_leaf $leaf_span]
-  set middle [build_level $free_net $leaves 8 $drive_master ${prefix}_free_region]
+  set spine_leaves {}
+  set south_leaves {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 2] < $band_bottom} {
+      lappend south_leaves $leaf
+    } else {
+      lappend spine_leaves $leaf
+    }
+  }
+  set middle [build_level $free_net $spine_leaves 8 $drive_master ${prefix}_free_region]
   foreach region $middle {
     [lindex $region 0] disconnect
     [lindex $region 0] connect $clock_net
     lappend regions [[lindex $region 0] getInst]
   }
+  set south {}
+  if {[llength $south_leaves] > 0} {
+    set south [build_level $free_net $south_leaves 8 $drive_master ${prefix}_south_region]
+    foreach region $south {
+      [lindex $region 0] disconnect
+      lappend regions [[lindex $region 0] getInst]
+    }
+  }
   odb::dbNet_destroy $free_net
-  puts "cts: [llength $free_loads] ungated flops of $clock drive [llength $leaves] leaves through [llength $middle] regional buffers"
+  puts "cts: [llength $free_loads] ungated flops of $clock drive [llength $leaves] leaves through [llength $middle] regional buffers,\
+    and [llength $south_leaves] leaves below the middle level through [llength $south]"
 
   # trunks and root
   set loads [net_loads $clock_net]
@@ -90,7 +147,11 @@ proc register_tree {clock prefix trunk_fanout} {
     puts "cts: [llength $trunks] trunks of $clock"
   }
   set root [build_level $clock_net [net_loads $clock_net] 1000 $drive_master ${prefix}_root]
-  return [list [[lindex $root 0 0] getInst] $regions]
+  set root_inst [[lindex $root 0 0] getInst]
+  foreach region $south {
+    [lindex $region 0] connect [[$root_inst findITerm Y] getNet]
+  }
+  return [list $root_inst $regions]
 }
 
 lassign [register_tree core_clk clock_core 6] core_root core_regions
@@ -169,14 +230,76 @@ global_connect
 
 # repeat the long wires of the upper tree and the regions
 # No buffer drives more than 60 um of wire to one load, since the root's net reached 165 ps of
-# slew at SS with 140 um, against the 89 ps limit, and a region's net 201 ps at three leaves in
-# the channel south of the middle level, whose flops then came 59 ps after the mean. Each far load gets its own chain, along
-# x first and then y, or y first where order says so (for the register files' taps, every load
+# slew at SS with 140 um, against the 89 ps limit. Each far load gets its own chain, along x
+# first and then y, or y first where order says so (for the register files' taps, every load
 # whose name matches the pattern), which keeps the chains off the tiles and register files.
+# A load on the other side of the middle level is reached through the gap that makes the path
+# shortest: along y to the band's edge, along that edge to the gap, across the band, and along
+# the far edge and then y to the load. Repeaters stand at both ends of the crossing, which is
+# the only stretch longer than 60 um (the band's height and 2.5 um on either side, 63.3 um), and
+# evenly along the legs on either side.
 set repeater_span [expr {60 * $units}]
 set repeater_count 0
+set band_clearance [expr {round(2.5 * $units)}]
+
+# point at a distance along a path of corners
+proc path_point {corners along} {
+  foreach {x y} [lindex $corners 0] break
+  foreach corner [lrange $corners 1 end] {
+    lassign $corner x1 y1
+    set leg [expr {abs($x1 - $x) + abs($y1 - $y)}]
+    if {$along <= $leg} {
+      set fraction [expr {$leg == 0 ? 0.0 : double($along) / $leg}]
+      return [list [expr {round($x + ($x1 - $x) * $fraction)}] [expr {round($y + ($y1 - $y) * $fraction)}]]
+    }
+    set along [expr {$along - $leg}]
+    set x $x1
+    set y $y1
+  }
+  return [list $x $y]
+}
+
+# length of a path of corners
+proc path_length {corners} {
+  set length 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# repeater places along a path: evenly, none more than a span apart, with or without one at its end
+proc path_places {corners with_end} {
+  global repeater_span
+  set length [path_length $corners]
+  set pieces [expr {max(1, int(ceil(double($length) / $repeater_span)))}]
+  set places {}
+  for {set index 1} {$index < $pieces + ($with_end ? 1 : 0)} {incr index} {
+    lappend places [path_point $corners [expr {double($length) * $index / $pieces}]]
+  }
+  return $places
+}
+
+# repeater places from a driver to a load on the other side of the middle level
+proc crossing_places {x0 y0 x1 y1} {
+  global band_gaps band_top band_bottom band_clearance
+  set gap [lindex $band_gaps 0]
+  foreach x $band_gaps {
+    if {abs($x0 - $x) + abs($x1 - $x) < abs($x0 - $gap) + abs($x1 - $gap)} {
+      set gap $x
+    }
+  }
+  set north_edge [expr {$band_top + $band_clearance}]
+  set south_edge [expr {$band_bottom - $band_clearance}]
+  lassign [expr {$y0 > $y1 ? [list $north_edge $south_edge] : [list $south_edge $north_edge]}] near far
+  set places [path_places [list [list $x0 $y0] [list $x0 $near] [list $gap $near]] 1]
+  lappend places [list $gap $far]
+  lappend places {*}[path_places [list [list $gap $far] [list $x1 $far] [list $x1 $y1]] 0]
+  return $places
+}
+
 proc repeat_wire {net order {pattern *}} {
-  global repeater_span repeater_count tap_master
+  global repeater_span repeater_count tap_master band_top band_bottom
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -186,34 +309,30 @@ proc repeat_wire {net order {pattern *}} {
   lassign [pin_centre $driver] x0 y0
   foreach load [net_loads $net] {
     lassign $load iterm x1 y1
-    set y_first [expr {$order eq "y" && [string match $pattern [[$iterm getInst] getName]]}]
-    set first_leg [expr {$y_first ? abs($y1 - $y0) : abs($x1 - $x0)}]
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= $repeater_span} {
-      continue
-    }
+    if {($y0 > $band_top && $y1 < $band_bottom) || ($y1 > $band_top && $y0 < $band_bottom)} {
+      set places [crossing_places $x0 $y0 $x1 $y1]
+    } else {
+      set y_first [expr {$order eq "y" && [string match $pattern [[$iterm getInst] getName]]}]
+      set corner [expr {$y_first ? [list $x0 $y1] : [list $x1 $y0]}]
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= $repeater_span} {
+        continue
+      }
 
-    # places along the path: evenly spaced, and the corner itself
-    set count [expr {int(ceil(double($length) / $repeater_span)) - 1}]
-    set places {}
-    for {set index 1} {$index <= $count} {incr index} {
-      lappend places [expr {double($length) * $index / ($count + 1)}]
-    }
-    if {$first_leg > 0 && $first_leg < $length} {
-      lappend places [expr {double($first_leg)}]
+      # evenly spaced, and the corner itself
+      set places [path_places [list [list $x0 $y0] $corner [list $x1 $y1]] 0]
+      set first_leg [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
+      if {$first_leg > 0 && $first_leg < abs($x1 - $x0) + abs($y1 - $y0) && $corner ni $places} {
+        set along_places [lmap place $places {path_length [list [list $x0 $y0] $place]}]
+        set index 0
+        while {$index < [llength $along_places] && [lindex $along_places $index] < $first_leg} {
+          incr index
+        }
+        set places [linsert $places $index $corner]
+      }
     }
     set source $net
-    foreach along [lsort -real -unique $places] {
-      if {$y_first} {
-        set dy [expr {min($along, abs($y1 - $y0))}]
-        set dx [expr {$along - $dy}]
-      } else {
-        set dx [expr {min($along, abs($x1 - $x0))}]
-        set dy [expr {$along - $dx}]
-      }
-      set x [expr {round($x0 + ($x1 >= $x0 ? $dx : -$dx))}]
-      set y [expr {round($y0 + ($y1 >= $y0 ? $dy : -$dy))}]
-      set repeater [clock_buffer $tap_master clock_repeater$repeater_count $source $x $y]
+    foreach place $places {
+      set repeater [clock_buffer $tap_master clock_repeater$repeater_count $source {*}$place]
       set source [[$repeater findITerm Y] getNet]
       incr repeater_count
     }
