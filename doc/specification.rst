@@ -533,9 +533,14 @@ One group buffer for each row of tiles drives a tap buffer by each tile's
 clock pin, and the register files hang on the registers' root through taps
 of their own. Wires longer than 60 um get repeaters, the regions' nets
 among them, since the root's net reached 165 ps of slew at SS with 140 um and
-a region's net 201 ps at three far leaves (run 039). Every chain from the pin
-buffer runs down the channel and turns on a repeater, so that no clock wire
-crosses a tile. No tree cell stands within 7.4 um of a register file's side,
+a region's net 201 ps at three far leaves (run 039). The middle level has no
+rows, so a tree cell stands only above it or below it. Leaves below it get
+regional buffers of their own there, which hang on the registers' root, and
+every wire to a load on the other side of the middle level runs through the
+gap beside or between its tiles that makes it shortest, with a repeater at
+each end of the 63.3 um crossing. No clock wire crosses a tile: in run 039 a
+region in the spine fed three leaves below the middle level by a wire round
+tile T5, and their flops came 66 ps after the registers' mean. No tree cell stands within 7.4 um of a register file's side,
 where the rows' rails have not yet met an M5 strap: at such a rail's end a
 tap drew the top's worst VSS drop (run 039). The regions are balanced with BUFx2 delay buffers on the
 mean of their arrivals at SS and FF, because the far regions' wires do not
