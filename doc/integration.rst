@@ -32,11 +32,12 @@ follows six or more streams that move to a new phase together, and a
 capture that a ring reset cuts before the ring is loaded clears no sticky
 flag. *RUACANA-EGCF interface*, sections Crossing timer and Configuration
 ring, give the rules. Main's layout is a new one, with the clock trees of
-release 1.2, and is not signed off yet (the README gives its status). Its
-ports, pins, outline and keep-out are release 1.1's. The tile's registers
-sit 146.0 ps (SS) and 94.1 ps (FF) behind its clock pin, and the top's
-412.8 ps and 265.2 ps behind ``core_clk``'s pin (run 039, flat timing of
-its third top).
+release 1.2. Run 040 signed it off at both levels in a development build
+folder, not from a clean checkout, and it is not a release (the README
+gives its status). Its ports, pins, outline and keep-out are release 1.1's.
+The tile's registers sit 146.0 ps (SS) and 94.1 ps (FF) behind its clock
+pin, and the top's 416.9 ps and 268.0 ps behind ``core_clk``'s pin (run
+040, flat timing).
 
 Hand-off views
 ==============

@@ -54,3 +54,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 039-b1,egcf_top,signoff,5.2,0.0,5.3,,,,,"787fc93, RTL with the A5/A6 mends: ir VSS 1.5764% at clock_core_free_leaf_49; port skew 49.7 ps at a scan chain's first flop"
 039-b2,egcf_top,signoff,5.6,0.0,5.3,0,0,4166.1,27510,"84b4b46, tree cells moved off the rows' ends: ir VSS 1.5167% at clock_core_free_region_5; port skew 59.4 ps; clock slew 201 ps at three leaves; levels (tile run before the mends); flat +5.1/+5.3 ps"
 039-b3,egcf_top,signoff,5.8,0.0,5.0,,,,,"23370f7, register files' tree cells moved off the rows' ends, regions repeated: ir passes (VSS 1.33%); port skew 65.6 ps at the scan chain's first flop, whose leaf is fed across tile T5"
+040,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,25856,"273f699 make signoff THREADS=8 in the development build folder: run 039's tile, SIGNOFF PASS 28"
+040,egcf_top,signoff,3.2,0.0,2.2,0,0,4181.7,27706,"273f699 tree stage: leaves below the middle level on a region of their own, fed through a gap; SIGNOFF PASS 30, port skew 24.6 ps, flat +5.1/+2.2 ps, SIGNOFF-ALL PASS"

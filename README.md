@@ -31,26 +31,27 @@ capture used to lose them (A6). The bench's `relock_majority` and
 `ring_reset_capture` runs fail without the mends and pass with them, and
 sign-off's function group passes on main (run 039).
 
-The layout of these mends is not signed off yet. Run 039 laid both levels
-out with main's flow in a development build folder, the top three times:
+Run 040 laid the mends out with main's flow and signed both levels off, in
+a development build folder (not a clean checkout): `make signoff THREADS=8`
+on commit 273f699 gave SIGNOFF-ALL PASS. The top's tree stage now gives the
+leaves below the middle level regional buffers of their own there, fed
+from the registers' root through a gap between the tiles; in run 039 a
+region in the spine fed them by a wire round tile T5, which failed the port
+skew (65.6 ps).
 
-| figure | tile | top (build 3, commit 23370f7) |
+| figure | tile | top (run 040) |
 |---|---|---|
-| sign-off | SIGNOFF PASS (28 passed) | FAIL: `clocks` (port skew) |
-| setup / hold WNS | +5.1 / +7.6 ps | +5.8 / +5.0 ps at the last stage |
-| static drop, limit | 0.41% of 0.5% | VSS 1.33% of 1.5% (builds 1 and 2: 1.58%, 1.52%) |
-| port skew, limit 44.55 ps | met | 65.6 ps at a scan chain's first flop |
-| clock-path slew at 89 ps (own check) | pass | FAIL: 175.3 ps at a region's repeater, 3 pins |
-| flat timing, setup SS / hold FF | (with the top) | +5.1 / +5.0 ps |
-| hand-off views, floorplan, scan shift (20 chains), Vt mix | pass | pass |
-
-The port-skew and slew misses are one leaf in the channel south of the
-middle-level tiles, fed from its region in the spine by a wire that crosses
-tile T5 with no repeater on it. Planning such wires through the channels
-between the tiles is the next change to the top's tree stage.
+| sign-off | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
+| setup / hold WNS | +5.1 / +7.6 ps | +3.2 / +2.2 ps |
+| static drop, limit | 0.41% of 0.5% | VDD 1.19%, VSS 1.33% of 1.5% |
+| port skew, limit 44.55 ps | 18.0 ps | 24.6 ps at FF |
+| clock-path slew at 89 ps (own check) | pass (67.1 ps) | pass (64.3 ps at SS) |
+| power | 4.31 mW | 129.99 mW |
+| flat timing, setup SS / hold FF | (with the top) | +5.1 / +2.2 ps |
+| hand-off views, floorplan, scan shift (2 / 20 chains), Vt mix, clock report | pass | pass; RVT 97.50% |
 
 The clock trees are those of release 1.2, which is in development on main
-and not signed off. The top is built from `rtl/` with no patch stage, and
+and does not meet all its targets yet. The top is built from `rtl/` with no patch stage, and
 both levels' trees are three stages of SLVT clock cells below their roots.
 In development builds (runs 037 and 038, not clean checkouts) against
 release 1.1:
