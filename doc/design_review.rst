@@ -258,12 +258,13 @@ cycles late must arrive with no stale flag and intact data.
        alone, so a crossing was always in flight, the timer never unlocked,
        and the nine streams were rejected, flagged and zeroed in every frame.
      - serious
-     - While locked, the timer also counts the streams that start more than
-       3 cycles from every phase point. When 6 or more start within four
-       cycles, it accepts no further start, the crossings in flight drain,
-       and it unlocks and locks on the majority by the lock rule, at most 84
-       cycles after the majority's first start at its new phase. The stream
-       left behind is rejected, as at lock (S3).
+     - While locked, the timer goes on finding groups of 6 or more streams
+       as the lock rule does. A group with a start more than 3 cycles from
+       every phase point makes it leave: it accepts no further start, the
+       crossings in flight drain, and it unlocks and locks on the majority
+       by the lock rule, at most 84 cycles after the majority's first start
+       at its new phase. The stream left behind is rejected, as at lock
+       (S3). A7 gives the rule its present form.
      - ``relock_majority``
    * - A6
      - A ring reset cut a capture after the core had copied the status and
@@ -276,6 +277,23 @@ cycles late must arrive with no stale flag and intact data.
        was not loaded sets the copied flags again, so only a loaded capture
        clears a flag, and a flag set after the copy is kept.
      - ``ring_reset_capture``
+   * - A7
+     - A majority that moved by three or four cycles split at the old
+       tolerance. After a lock on all ten streams at P, streams 1, 2, 5, 7
+       and 9 started at P + 28k + 3 and the other five at P + 28k + 4. Only
+       the five outside the tolerance were counted for a leave, so the timer
+       kept its phase and rejected them in every crossing. The same held for
+       a move of -3 and -4 cycles, and for one to four streams one cycle
+       beyond the tolerance while the rest sat at its edge.
+     - serious
+     - The leave count takes every start, inside the tolerance or not, in
+       groups found as the lock rule finds them, each group taking its four
+       cycles. A group with a start outside the tolerance makes the timer
+       leave in the group's fourth cycle. An input that the lock rule locks
+       on never makes the timer leave again, since every later group lies
+       within the tolerance (one stream at t, eight at t + 3 and one at
+       t + 4 stays locked at t).
+     - ``relock_split``
    * - C1
      - Release 1.1's top route repeated because the global routes of its
        repair rounds ranked no critical nets, and on one database setup at

@@ -360,18 +360,26 @@ beat 0.
      - Rejected. The stream's beat count still restarts.
    * - Locked, no accepted start within 3 cycles of a phase point
      - No crossing, no frame, no flag. The crossing number is not advanced.
-   * - Locked, at least 6 different streams start within four cycles, each
-       more than 3 cycles from every phase point (a majority or the whole
-       input moves to a new phase)
-     - The timer leaves its phase. Every start from the next phase point's
-       window on is rejected, and nothing more is launched. The timer
-       unlocks after the 17th word of the last launched crossing's frame, so
-       a start in cycle P\ :sub:`L` + 77 or later (P\ :sub:`L` being that
-       crossing's phase point) meets the unlocked timer, which locks by the
-       first row. A majority that starts every 28 cycles at its new phase
-       gets its phase point at most 84 cycles after its first start there,
-       and a stream left on the old phase is then rejected in every
-       crossing.
+   * - Locked, a group as the first row counts it: at least 6 different
+       streams start within four cycles t to t + 3, t being the earliest of
+       them and later than the four cycles of the last group (the lock's
+       included). Every start of the group is within 3 cycles of a phase
+       point.
+     - The timer keeps its phase. The group's starts are accepted by the
+       third row.
+   * - Locked, such a group with at least one start more than 3 cycles
+       from every phase point (a majority or the whole input moves to a new
+       phase, in one step or partly within the old tolerance)
+     - The timer leaves its phase in cycle t + 3. Every later start is
+       rejected. A crossing whose window holds a start accepted before the
+       leave is still launched, and nothing after it. The timer unlocks
+       after the 17th word of the last launched crossing's frame, so a start
+       in cycle P\ :sub:`L` + 77 or later (P\ :sub:`L` being that
+       crossing's phase point, at most t + 6) meets the unlocked timer,
+       which locks by the first row. A majority that starts every 28 cycles
+       at its new phase gets its phase point at most 84 cycles after its
+       first start there, and a stream left on the old phase is then
+       rejected in every crossing.
    * - No crossing in flight, and no accepted start waiting for its launch
        decision
      - The timer unlocks.

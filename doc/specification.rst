@@ -195,20 +195,35 @@ Launch
    gives no frame, sets no flag and leaves the number as it is.
 
 Leave
-   While locked, the timer goes on counting starts over four cycles as it
-   does unlocked, but only the starts more than 3 cycles from every phase
-   point. When at least 6 different streams start there within four
-   consecutive cycles, the timer leaves its phase. It rejects every later
-   start and launches nothing more, so the crossings in flight drain and the
-   timer unlocks as below. It then locks on the majority by the unlocked
-   rule, and a stream left on the old phase is rejected in every crossing,
-   as an early stream is at lock. Fewer than 6 streams therefore never hold
-   the phase against a majority. The count is judged in cycles
-   P\ :sub:`k` + 7 to P\ :sub:`k` + 24. Before P\ :sub:`k` + 7 the four
-   cycles can hold starts from before a lock, after P\ :sub:`k` + 24 they
-   hold starts inside the tolerance, and a group in P\ :sub:`k` + 4 to
-   P\ :sub:`k` + 6 is found at P\ :sub:`k` + 7. The timer thus leaves
-   before the next window opens at P\ :sub:`k` + 25.
+   While locked, the timer goes on finding groups as it does unlocked: at
+   least 6 different streams that start within four consecutive cycles t to
+   t + 3, t being the earliest start of the group, found in the cycle in
+   which the start in t leaves the four-cycle window. A group takes its four
+   cycles, so the next group can begin at t + 4 at the earliest, and the
+   lock takes the four cycles of its own group in the same way. A group
+   whose starts all lie within 3 cycles of a phase point loses no start,
+   and the timer keeps its phase. A group with a start more than 3 cycles
+   from every phase point would lock at another phase point, and the timer
+   leaves its phase in cycle t + 3. It then rejects every start and
+   launches nothing more, except a crossing whose window holds a start
+   accepted before the leave, which is launched at its decision. The
+   crossings in flight drain, the timer unlocks as below and locks on the
+   majority by the unlocked rule, and a stream left on the old phase is
+   rejected in every crossing, as an early stream is at lock. A majority
+   counted as the lock rule counts it thus either lies within the tolerance
+   or makes the timer leave, whether it moves in one step or partly within
+   the old tolerance, so fewer than 6 streams never hold the phase against
+   a majority.
+
+   The last crossing launched has its phase point at most at t + 6 (a
+   start in t + 3 accepted for the phase point t + 6), so the timer is
+   unlocked for a start at t + 83 or later, and a majority that starts
+   every 28 cycles at its new phase relocks at most 84 cycles after its
+   first start there. An input that repeats every 28 cycles, in which each
+   stream starts at most once in 28 cycles, cannot hold two groups within
+   28 cycles. After a lock on it, every later group therefore overlaps the
+   four cycles of a phase point's group and lies within the tolerance, so
+   such an input never makes the timer leave and lock again.
 
 Unlock
    The timer returns to unlocked when no crossing is in flight. A crossing is
@@ -1537,8 +1552,8 @@ Limits of the specification
   change of a majority or of the whole input it therefore relocks only when
   the last frame in flight has left, up to three crossing periods after the
   majority's first start at the new phase, and the crossings in between give
-  no frame. One group of 6 streams that restart together outside the
-  tolerance, even once, makes the timer leave.
+  no frame. One group of 6 streams that restart within four cycles, one of
+  them outside the tolerance, even once, makes the timer leave.
 * Freshness assumes that a stream sends the 27 beats of a crossing in
   consecutive cycles. A gap in ``sc_valid`` inside a crossing delays the
   later words. A word delayed past its read is stale, unless the same stream

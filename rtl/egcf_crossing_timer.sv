@@ -22,8 +22,6 @@ module egcf_crossing_timer
   localparam int DECISION_PHASE = TOLERANCE + 1;
   localparam int LAST_PHASE = CROSSING_CYCLES - 1;
   localparam int EARLIEST_PHASE = CROSSING_CYCLES - TOLERANCE;
-  localparam int FIRST_LEAVE_PHASE = DECISION_PHASE + TOLERANCE;
-  localparam int LAST_LEAVE_PHASE = EARLIEST_PHASE - 1;
   localparam int PHASE_BITS = 5;
   localparam int COUNT_BITS = 4;
   localparam int FLIGHT_BITS = 3;
@@ -36,6 +34,9 @@ module egcf_crossing_timer
   logic [STREAMS-1:0] history_1;
   logic [STREAMS-1:0] history_2;
   logic [STREAMS-1:0] history_3;
+  logic outside_1;
+  logic outside_2;
+  logic outside_3;
   logic [STREAMS-1:0] oldest_rejected;
   logic [STREAMS-1:0] accepted;
   logic [STREAMS-1:0] alignment_pending;
@@ -45,12 +46,13 @@ module egcf_crossing_timer
   logic [STREAMS-1:0] window;
   logic [COUNT_BITS-1:0] window_streams;
   logic majority;
+  logic group;
   logic lock_now;
-  logic leave_phase;
+  logic start_outside;
+  logic group_outside;
   logic leave_now;
   logic in_tolerance;
   logic accepting;
-  logic [STREAMS-1:0] outside;
   logic [STREAMS-1:0] accept_now;
   logic [STREAMS-1:0] reject_now;
   logic decision;
@@ -64,6 +66,9 @@ module egcf_crossing_timer
   // decided at phase 4, once its tolerance window has closed.
 
   // count the streams that started in the last four cycles
+  // A group is at least 6 streams whose starts fall in four cycles, found when the oldest of
+  // them leaves the window, as the lock rule finds it. The group takes its four cycles: the
+  // history is then emptied, so that the next group starts after them.
   assign window = beat_start | history_1 | history_2 | history_3;
 
   always_comb begin
@@ -74,18 +79,20 @@ module egcf_crossing_timer
   end
 
   assign majority = (window_streams >= COUNT_BITS'(LOCK_STREAMS));
+  assign group = (|history_3) & majority;
 
-  // lock on a majority whose oldest start leaves the window now
-  assign lock_now = ~locked & (|history_3) & majority;
+  // lock on a group
+  assign lock_now = ~locked & group;
 
-  // leave the phase when a majority starts outside its tolerance
-  // The count is judged only at phases 7 to 24. From phase 7 the history holds no start from
-  // before the lock, and up to phase 24 this step's own starts are outside the tolerance.
-  assign leave_phase = (phase >= PHASE_BITS'(FIRST_LEAVE_PHASE)) & (phase <= PHASE_BITS'(LAST_LEAVE_PHASE));
-  assign leave_now = locked & leave_phase & majority;
+  // leave the phase when a group of a locked timer holds a start outside the tolerance
+  // Such a group would lock at another phase point, and its streams outside the tolerance would
+  // be rejected for as long as the phase stays. A group inside the tolerance loses no start.
+  assign in_tolerance = (phase >= PHASE_BITS'(EARLIEST_PHASE)) | (phase <= PHASE_BITS'(TOLERANCE));
+  assign start_outside = locked & ~in_tolerance & (|beat_start);
+  assign group_outside = start_outside | outside_1 | outside_2 | outside_3;
+  assign leave_now = locked & group & group_outside;
 
   // sort the starts of a locked timer
-  assign in_tolerance = (phase >= PHASE_BITS'(EARLIEST_PHASE)) | (phase <= PHASE_BITS'(TOLERANCE));
   assign accepting = locked & in_tolerance & ~leaving;
   assign accept_now = accepting ? beat_start : '0;
   assign reject_now = ((locked & ~accepting) ? beat_start : '0) | oldest_rejected;
@@ -123,20 +130,24 @@ module egcf_crossing_timer
     end
   end
 
-  // keep the starts of the last three cycles, while locked only those outside the tolerance
-  // The history is also emptied when a start is accepted with nothing in flight. Such a step is
-  // inside the tolerance, so no majority outside it is lost, and the clear does not wait for the starts.
-  assign outside = (locked & in_tolerance) ? '0 : beat_start;
-
+  // keep the starts of the last three cycles that no group has taken, and whether they lay
+  // outside the tolerance
+  // An unlocking timer starts its count afresh.
   always_ff @(posedge clock) begin
-    if (reset | nothing_pending) begin
+    if (reset | group | unlock_now) begin
       history_1 <= '0;
       history_2 <= '0;
       history_3 <= '0;
+      outside_1 <= 1'b0;
+      outside_2 <= 1'b0;
+      outside_3 <= 1'b0;
     end else begin
-      history_1 <= outside;
+      history_1 <= beat_start;
       history_2 <= history_1;
       history_3 <= history_2;
+      outside_1 <= start_outside;
+      outside_2 <= outside_1;
+      outside_3 <= outside_2;
     end
   end
 
