@@ -70,7 +70,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=release_requests",
-      "+test=relock_majority",
+      "+test=relock_majority,relock_split",
       "+test=ring_reset_capture"
     ]
   },

@@ -12,10 +12,11 @@ A review of release 1.1's implementation found C1 to C3.
 The tests are runs of the top-level testbench: ``+test=workload`` and the
 directed runs ``ties``, ``saturation``, ``alignment``, ``late``,
 ``freshness``, ``ring``, ``handshake``, ``frame_reset``, ``resets`` (with
-two seeds), ``release_requests``, ``relock_majority`` and
+two seeds), ``release_requests``, ``relock_majority``, ``relock_split`` and
 ``ring_reset_capture``. Sign-off takes at most twelve runs, so ``ties`` and
-``freshness`` share one, as do ``alignment`` and ``late``. A run that names
-several tests (``+test=ties,freshness``) holds both resets between them.
+``freshness`` share one, as do ``alignment`` and ``late`` and the two
+relock tests. A run that names several tests (``+test=ties,freshness``)
+holds both resets between them.
 Every run passes on the RTL, checked against the reference model frame by
 frame. Sign-off runs the
 ``release_requests`` sweep at every fourth place of its core reset part, and

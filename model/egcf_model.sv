@@ -8,8 +8,6 @@ package egcf_model;
   localparam int MIDDLE_CELLS = 32;
   localparam int PHASE_TOLERANCE = 3;
   localparam int LOCK_STREAMS = 6;
-  localparam int LEAVE_FIRST = 7;
-  localparam int LEAVE_LAST = 24;
 
   typedef bit [SUPERCELL_BITS-1:0] crossing_t [STREAMS][ROW_SUPERCELLS];
   typedef bit [63:0] frame_t [FRAME_WORDS];
@@ -272,7 +270,7 @@ package egcf_model;
     int phase;
     int launches;
     bit [STREAMS-1:0] recent [4];
-    bit [STREAMS-1:0] outside [4];
+    bit outside [4];
     bit leaving;
     bit [STREAMS-1:0] window;
     bit [STREAMS-1:0] rejected;
@@ -297,10 +295,7 @@ package egcf_model;
       locked = 1'b0;
       phase = 0;
       launches = 0;
-      for (int i = 0; i < 4; i++) begin
-        recent[i] = '0;
-        outside[i] = '0;
-      end
+      forget();
       leaving = 1'b0;
       window = '0;
       rejected = '0;
@@ -312,6 +307,14 @@ package egcf_model;
       launch_number = 0;
       launch_mask = '0;
       launch_alignment = '0;
+    endfunction
+
+    // Drop the starts of the last four cycles
+    function void forget();
+      for (int i = 0; i < 4; i++) begin
+        recent[i] = '0;
+        outside[i] = 1'b0;
+      end
     endfunction
 
     function void launch(int point, bit [STREAMS-1:0] mask);
@@ -329,35 +332,36 @@ package egcf_model;
       bit [STREAMS-1:0] seen;
       int offset;
       bit tolerated;
+      bit stray;
 
       launched = 1'b0;
       rejected_now = '0;
       label = launches;
 
-      // unlock once the last word of the last launched crossing has left
-      if (locked && cycle >= flight_end) begin
+      // unlock once no crossing is in flight and no accepted start waits for its decision
+      if (locked && cycle >= flight_end && window == '0) begin
         locked = 1'b0;
         leaving = 1'b0;
-        for (int i = 0; i < 4; i++)
-          recent[i] = '0;
+        forget();
       end
 
-      // lock on six streams starting within four cycles
+      // keep the starts of the last four cycles in either state
+      for (int i = 0; i < 3; i++) begin
+        recent[i] = recent[i + 1];
+        outside[i] = outside[i + 1];
+      end
+      recent[3] = starts;
+      outside[3] = 1'b0;
+      seen = recent[0] | recent[1] | recent[2] | recent[3];
+
+      // lock on six streams starting within four cycles, the oldest of them four cycles back
       if (!locked) begin
-        recent[0] = recent[1];
-        recent[1] = recent[2];
-        recent[2] = recent[3];
-        recent[3] = starts;
-        seen = recent[0] | recent[1] | recent[2] | recent[3];
         if (recent[0] != '0 && $countones(seen) >= LOCK_STREAMS) begin
           locked = 1'b1;
           phase = cycle - PHASE_TOLERANCE;
           window = '0;
           launch(cycle - PHASE_TOLERANCE, seen);
-          for (int i = 0; i < 4; i++) begin
-            recent[i] = '0;
-            outside[i] = '0;
-          end
+          forget();
         end else begin
           rejected |= recent[0];
           rejected_now = recent[0];
@@ -365,32 +369,27 @@ package egcf_model;
         return;
       end
 
-      // a timer that has left its phase rejects every start until it unlocks
-      if (leaving) begin
-        rejected |= starts;
-        rejected_now = starts;
-        return;
-      end
-
-      // accept starts within three cycles of a phase point
+      // accept starts within three cycles of a phase point, until the timer leaves its phase
       offset = (cycle - phase) % CROSSING_CYCLES;
       tolerated = offset <= PHASE_TOLERANCE || offset >= CROSSING_CYCLES - PHASE_TOLERANCE;
-      if (tolerated)
+      if (tolerated && !leaving)
         window |= starts;
       else begin
         rejected |= starts;
         rejected_now = starts;
       end
+      outside[3] = starts != '0 && !tolerated;
 
-      // leave the phase when six streams start together outside the tolerance
-      outside[0] = outside[1];
-      outside[1] = outside[2];
-      outside[2] = outside[3];
-      outside[3] = tolerated ? '0 : starts;
-      seen = outside[0] | outside[1] | outside[2] | outside[3];
-      if (offset >= LEAVE_FIRST && offset <= LEAVE_LAST && $countones(seen) >= LOCK_STREAMS)
-        leaving = 1'b1;
+      // find groups as the lock does; a group with a start outside the tolerance makes the timer leave
+      if (!leaving && recent[0] != '0 && $countones(seen) >= LOCK_STREAMS) begin
+        stray = 1'b0;
+        for (int i = 0; i < 4; i++)
+          stray |= outside[i];
+        leaving = stray;
+        forget();
+      end
 
+      // a crossing that holds a start accepted before the leave is still launched
       if (offset == PHASE_TOLERANCE) begin
         if (window != '0)
           launch(cycle - PHASE_TOLERANCE, window);

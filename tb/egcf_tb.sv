@@ -410,18 +410,24 @@ module egcf_tb;
     bit [63:0] raw_words [FRAME_WORDS];
     int raw_word = -1;
 
-    // Relock watch of one run of crossings
+    // Relock watch of one run of crossings; cycles count from the old phase point of crossing 0
     bit relock_active = 1'b0;
     string relock_name = "";
     int relock_base = 0;
     int relock_shift = 0;
-    bit [STREAMS-1:0] relock_movers = '0;
+    int relock_sent = 0;
+    int relock_moved = 0;
     bit relock_moves = 1'b0;
+    int relock_first_moved = 0;
     int relock_deadline = 0;
     int relock_number = -1;
+    int relock_frames = 0;
     int relock_first_new = -1;
+    int relock_decision = 0;
+    bit [STREAMS-1:0] relock_leftover = '0;
     int relock_faults = 0;
     crossing_t relock_data [RELOCK_CROSSINGS];
+    int relock_starts [RELOCK_CROSSINGS][STREAMS];
     int relock_seen [2][RELOCK_CROSSINGS];
 
     // Watched request state
@@ -1119,13 +1125,26 @@ module egcf_tb;
         fail($sformatf("%s: %s", relock_name, message));
     endfunction
 
+    // Streams with a start from low to high
+    function bit [STREAMS-1:0] relock_window(int low, int high);
+      bit [STREAMS-1:0] mask;
+      mask = '0;
+      for (int k = 0; k < relock_sent; k++)
+        for (int r = 0; r < STREAMS; r++)
+          if (relock_starts[k][r] != SILENT && relock_starts[k][r] >= low && relock_starts[k][r] <= high)
+            mask[r] = 1'b1;
+      return mask;
+    endfunction
+
     // Judge one frame of a relock run: which phase carries it, which streams it accepts, and its words
     function void relock_frame();
       int point;
       int side;
       int crossing;
       int number;
-      bit check_alignment;
+      int low;
+      int high;
+      int start;
       bit [STREAMS-1:0] mask;
       bit [STREAMS-1:0] alignment;
       bit [WORDS_PER_CROSSING-1:0] complete [STREAMS];
@@ -1149,7 +1168,7 @@ module egcf_tb;
         relock_fault($sformatf("frame %0d has its phase point at cycle %0d, on neither phase", number, point + relock_base));
         return;
       end
-      if (crossing >= RELOCK_CROSSINGS || (side == 1 && crossing < RELOCK_ALIGNED)) begin
+      if (crossing >= relock_sent || (side == 1 && crossing < relock_moved)) begin
         relock_fault($sformatf("frame %0d at phase point %0d belongs to no crossing sent", number, point + relock_base));
         return;
       end
@@ -1161,42 +1180,52 @@ module egcf_tb;
       relock_seen[side][crossing]++;
       if (relock_seen[side][crossing] > 1)
         relock_fault($sformatf("crossing %0d: a second frame", crossing));
-      if (side == 1 && relock_first_new < 0)
-        relock_first_new = crossing;
 
       // once the majority has moved the old phase launches nothing, and only the majority moves the phase
-      if (side == 0 && relock_moves && crossing > RELOCK_ALIGNED)
+      if (side == 0 && relock_moves && crossing > relock_moved)
         relock_fault($sformatf("crossing %0d: frame at the old phase, %0d cycles after the majority moved", crossing,
-                               CROSSING_CYCLES * (crossing - RELOCK_ALIGNED)));
+                               CROSSING_CYCLES * (crossing - relock_moved)));
       if (side == 1 && !relock_moves)
-        relock_fault($sformatf("crossing %0d: frame at the phase of the %0d streams that moved", crossing,
-                               $countones(relock_movers)));
+        relock_fault($sformatf("crossing %0d: frame at the phase of the streams that moved", crossing));
 
-      // the accepted streams are fresh, the others stale and zero, and each rejected start is flagged once
-      if (crossing < RELOCK_ALIGNED)
-        mask = '1;
-      else
-        mask = side == 1 ? relock_movers : ~relock_movers;
-      foreach (complete[r])
-        complete[r] = mask[r] ? '1 : '0;
-      alignment = raw_words[0][HEADER_ALIGNMENT_LSB +: STREAMS];
-      check_alignment = 1'b0;
-      if (crossing > 0 && crossing < RELOCK_ALIGNED) begin
-        alignment = '0;
-        check_alignment = 1'b1;
-      end else if (side == 0 && !relock_moves && crossing > RELOCK_ALIGNED) begin
-        alignment = relock_movers;
-        check_alignment = 1'b1;
-      end else if (side == 1 && crossing > relock_first_new) begin
-        alignment = ~relock_movers;
-        check_alignment = 1'b1;
+      // A lock takes the starts from its phase point to three cycles after it, a locked phase point those within
+      // three cycles either side. Every other start since the last decision is flagged, as are those rejected
+      // after the last frame of the case before.
+      low = point - PHASE_TOLERANCE;
+      if (relock_frames == 0 || (side == 1 && relock_first_new < 0))
+        low = point;
+      high = point + PHASE_TOLERANCE;
+      alignment = relock_frames == 0 ? relock_leftover : '0;
+      mask = '0;
+      for (int r = 0; r < STREAMS; r++) begin
+        complete[r] = '0;
+        for (int i = 0; i < 80; i++)
+          finder.cells[r][i] = '0;
       end
+      for (int k = 0; k < relock_sent; k++)
+        for (int r = 0; r < STREAMS; r++) begin
+          start = relock_starts[k][r];
+          if (start == SILENT)
+            continue;
+          if (start >= low && start <= high) begin
+            mask[r] = 1'b1;
+            complete[r] = '1;
+            for (int i = 0; i < 80; i++)
+              finder.cells[r][i] = relock_data[k][r][i];
+          end else if (start > relock_decision && start <= high)
+            alignment[r] = 1'b1;
+        end
+      relock_decision = high;
+      if (side == 1 && relock_first_new < 0)
+        relock_first_new = crossing;
+      relock_frames++;
+
+      // the accepted streams are fresh, the others stale and zero
       finder.setting = active;
-      finder.cells = relock_data[crossing];
       finder.build_frame(CROSSING_NUMBER_BITS'(number), alignment, mask, complete, expected);
       if (raw_words[0] !== expected[0]) begin
-        relock_fault($sformatf("crossing %0d header: expected %s%s, observed %s", crossing, describe_header(expected[0]),
-                               check_alignment ? "" : " (alignment not judged)", describe_header(raw_words[0])));
+        relock_fault($sformatf("crossing %0d header: expected %s, observed %s", crossing, describe_header(expected[0]),
+                               describe_header(raw_words[0])));
         return;
       end
       for (int word = 1; word < FRAME_WORDS; word++)
@@ -1207,34 +1236,53 @@ module egcf_tb;
         end
     endfunction
 
-    // Sum up one relock run: every crossing from the bound on at the right phase, and how soon the phase moved
+    // Sum up one relock run: every crossing at the right phase, no gap after the relock, and how soon the phase moved
     function void relock_report();
       int old_frames;
       int new_frames;
       int last_old;
-      int side;
+      int first;
+      int wait_cycles;
 
       old_frames = 0;
       new_frames = 0;
       last_old = -1;
-      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
+      for (int k = 0; k < relock_sent; k++) begin
         old_frames += relock_seen[0][k];
         new_frames += relock_seen[1][k];
         if (relock_seen[0][k] > 0)
           last_old = k;
       end
-      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
-        side = relock_moves && k >= RELOCK_ALIGNED ? 1 : 0;
-        if ((k < RELOCK_ALIGNED || !relock_moves || k >= relock_deadline) && relock_seen[side][k] == 0)
-          relock_fault($sformatf("crossing %0d gave no frame at the %s phase", k, side == 1 ? "new" : "old"));
+
+      // the old phase launches every crossing with a start near it up to the move, the new phase every one from
+      // the relock on, which comes at the bound at the latest
+      first = relock_first_new >= 0 && relock_first_new < relock_deadline ? relock_first_new : relock_deadline;
+      for (int k = 0; k < relock_sent; k++) begin
+        if ((!relock_moves || k <= relock_moved) && relock_seen[0][k] == 0
+            && relock_window(CROSSING_CYCLES * k - PHASE_TOLERANCE, CROSSING_CYCLES * k + PHASE_TOLERANCE) != '0)
+          relock_fault($sformatf("crossing %0d gave no frame at the old phase", k));
+        if (relock_moves && k >= first && relock_seen[1][k] == 0)
+          relock_fault($sformatf("crossing %0d gave no frame at the new phase", k));
       end
-      if (relock_moves && relock_first_new >= 0)
+
+      if (relock_moves && relock_first_new >= 0) begin
+        wait_cycles = relock_shift + CROSSING_CYCLES * relock_first_new - relock_first_moved;
         $display("%s: %s: %0d frames at the old phase (last crossing %0d), %0d at the new phase from crossing %0d, %0d cycles after the first moved start",
-                 test_name, relock_name, old_frames, last_old, new_frames, relock_first_new,
-                 CROSSING_CYCLES * (relock_first_new - RELOCK_ALIGNED));
-      else
-        $display("%s: %s: %0d frames at the old phase (last crossing %0d), %0d at the new phase",
-                 test_name, relock_name, old_frames, last_old, new_frames);
+                 test_name, relock_name, old_frames, last_old, new_frames, relock_first_new, wait_cycles);
+        if (wait_cycles > RELOCK_LIMIT)
+          relock_fault($sformatf("the new phase point came %0d cycles after the first start there, over %0d", wait_cycles,
+                                 RELOCK_LIMIT));
+      end else begin
+        $display("%s: %s: %0d frames at the old phase (last crossing %0d), %0d at the new phase, %0d crossings sent",
+                 test_name, relock_name, old_frames, last_old, new_frames, relock_sent);
+        if (relock_moves)
+          relock_fault("no frame at the new phase");
+      end
+
+      // starts after the last decision are flagged in the next case's first frame
+      if (relock_frames > 0)
+        relock_leftover = '0;
+      relock_leftover |= relock_window(relock_decision + 1, 1 << 30);
       if (relock_faults > 0)
         fail($sformatf("%s: %0d faults, %0d frames seen", relock_name, relock_faults, old_frames + new_frames));
       relock_active = 1'b0;
@@ -3916,6 +3964,61 @@ module egcf_tb;
       return 1'b1;
     endfunction
 
+    // Send one relock case: every stream on time up to crossing moved and at its offset from there on, then judge
+    // it and read the sticky flags. A crossing that the move would cut short is left out, so every burst is whole.
+    function void send_relock(string name, int count, int moved, int offsets [STREAMS], int shift, bit moves);
+      int late [STREAMS];
+      int phase;
+      int start;
+      bit cut;
+
+      $display("%s: %s", test_name, name);
+      cut = 1'b0;
+      for (int r = 0; r < STREAMS; r++)
+        cut |= moved > 0 && offsets[r] != SILENT && offsets[r] < 0;
+      phase = next_phase() + 10;
+      relock_active = 1'b1;
+      relock_name = name;
+      relock_base = phase;
+      relock_shift = shift;
+      relock_sent = count;
+      relock_moved = moved;
+      relock_moves = moves;
+      relock_frames = 0;
+      relock_first_new = -1;
+      relock_decision = -(1 << 30);
+      relock_faults = 0;
+      foreach (relock_seen[side, k])
+        relock_seen[side][k] = 0;
+
+      // schedule the crossings and note each start
+      for (int k = 0; k < count; k++) begin
+        for (int r = 0; r < STREAMS; r++)
+          late[r] = k < moved ? 0 : offsets[r];
+        fill_mix(0);
+        relock_data[k] = scratch;
+        for (int r = 0; r < STREAMS; r++)
+          relock_starts[k][r] = (cut && k == moved - 1) || late[r] == SILENT ? SILENT : CROSSING_CYCLES * k + late[r];
+        if (!(cut && k == moved - 1))
+          add_crossing(phase + CROSSING_CYCLES * k, late);
+      end
+
+      // find the first start at the new phase, which the bound counts from
+      relock_first_moved = 1 << 30;
+      for (int k = moved; k < count; k++)
+        for (int r = 0; r < STREAMS; r++) begin
+          start = relock_starts[k][r];
+          if (start != SILENT && start < relock_first_moved && start >= shift + CROSSING_CYCLES * k - PHASE_TOLERANCE
+              && start <= shift + CROSSING_CYCLES * k + PHASE_TOLERANCE)
+            relock_first_moved = start;
+        end
+      relock_deadline = (relock_first_moved + RELOCK_LIMIT - shift) / CROSSING_CYCLES;
+
+      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
+      call(CALL_RELOCK_REPORT);
+      capture_check();
+    endfunction
+
     // Streams that leave the locked phase together, the majority or not, crossing after crossing
     function bit test_relock_majority(int stage);
       bit [STREAMS-1:0] movers [9];
@@ -3923,7 +4026,6 @@ module egcf_tb;
       int spreads [9];
       string names [9];
       int offsets [STREAMS];
-      int phase;
       int index;
       int spread;
 
@@ -3941,6 +4043,8 @@ module egcf_tb;
                 "streams 5 to 9 move 5 to 8 cycles later, five against five"};
       if (stage == 0) begin
         start_run(random_config(2000, 9000, 1'b1));
+        relock_number = -1;
+        relock_leftover = '0;
         return 1'b1;
       end
       index = stage - 1;
@@ -3948,36 +4052,80 @@ module egcf_tb;
         return 1'b0;
 
       // four aligned crossings lock the timer, then the movers start later in every crossing
-      $display("relock_majority: %s", names[index]);
       clean_streams = '1;
-      phase = next_phase() + 10;
-      relock_active = 1'b1;
-      relock_name = names[index];
-      relock_base = phase;
-      relock_shift = shifts[index];
-      relock_movers = movers[index];
-      relock_moves = $countones(movers[index]) >= LOCK_STREAMS;
-      relock_deadline = RELOCK_ALIGNED + RELOCK_LIMIT / CROSSING_CYCLES;
-      relock_first_new = -1;
-      relock_faults = 0;
-      foreach (relock_seen[side, k])
-        relock_seen[side][k] = 0;
-      for (int k = 0; k < RELOCK_CROSSINGS; k++) begin
-        spread = 0;
-        for (int r = 0; r < STREAMS; r++) begin
-          offsets[r] = 0;
-          if (k >= RELOCK_ALIGNED && movers[index][r]) begin
-            offsets[r] = shifts[index] + spread;
-            spread = spread < spreads[index] ? spread + 1 : 0;
-          end
+      spread = 0;
+      for (int r = 0; r < STREAMS; r++) begin
+        offsets[r] = 0;
+        if (movers[index][r]) begin
+          offsets[r] = shifts[index] + spread;
+          spread = spread < spreads[index] ? spread + 1 : 0;
         end
-        fill_mix(0);
-        relock_data[k] = scratch;
-        add_crossing(phase + CROSSING_CYCLES * k, offsets);
       end
-      void'(step(STEP_UNTIL_QUIET, IDLE_SAFE));
-      call(CALL_RELOCK_REPORT);
-      capture_check();
+      send_relock(names[index], RELOCK_CROSSINGS, RELOCK_ALIGNED, offsets, shifts[index],
+                  $countones(movers[index]) >= LOCK_STREAMS);
+      return 1'b1;
+    endfunction
+
+    // A majority that moves by three and four cycles, partly within the old tolerance, and input that must hold
+    // its lock
+    function bit test_relock_split(int stage);
+      int plans [17][STREAMS];
+      int counts [17];
+      int moved [17];
+      int shifts [17];
+      string names [17];
+      int index;
+
+      plans = '{'{4, 3, 3, 4, 4, 3, 4, 3, 4, 3},
+                '{3, 3, 3, 3, 3, 4, 4, 4, 4, 4},
+                '{3, 4, 3, 4, 3, 4, 3, 4, 3, 4},
+                '{4, 4, 4, 4, 4, 3, 3, 3, 3, 3},
+                '{-4, -3, -3, -4, -4, -3, -4, -3, -4, -3},
+                '{-4, -3, -4, -3, -4, -3, -4, -3, -4, -3},
+                '{3, 3, 3, 3, 3, 3, 4, 3, 3, 3},
+                '{4, 3, 3, 3, 3, 3, 3, 3, 3, 4},
+                '{3, 3, 4, 3, 3, 4, 3, 3, 4, 3},
+                '{3, 4, 3, 4, 3, 3, 4, 3, 4, 3},
+                '{-3, -3, -3, -3, -4, -3, -3, -3, -3, -3},
+                '{3, 4, 4, 3, 4, 3, 4, 4, 3, 4},
+                '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4},
+                '{2, 4, 2, 2, 4, 4, 2, 4, 2, 4},
+                '{4, 1, 4, 1, 1, 4, 1, 4, 1, 4},
+                '{3, 3, 0, 3, 3, 3, 3, 4, 3, 3},
+                '{-3, 0, 0, 0, 0, 1, 1, 1, 1, 1}};
+      counts = '{34, 14, 14, 14, 15, 15, 14, 14, 14, 14, 15, 14, 14, 14, 14, 36, 20};
+      moved = '{4, 4, 4, 4, 5, 5, 4, 4, 4, 4, 5, 4, 4, 4, 4, 0, 0};
+      shifts = '{3, 3, 3, 3, -4, -4, 3, 3, 3, 3, -4, 3, 4, 2, 1, 3, 1};
+      names = '{"streams 1, 2, 5, 7 and 9 start 3 cycles late, the other five 4 cycles late",
+                "streams 0 to 4 start 3 cycles late, streams 5 to 9 4 cycles late",
+                "even streams start 3 cycles late, odd streams 4 cycles late",
+                "streams 5 to 9 start 3 cycles late, streams 0 to 4 4 cycles late",
+                "streams 1, 2, 5, 7 and 9 start 3 cycles early, the other five 4 cycles early",
+                "odd streams start 3 cycles early, even streams 4 cycles early",
+                "stream 6 starts 4 cycles late, nine streams 3 cycles late",
+                "streams 0 and 9 start 4 cycles late, eight streams 3 cycles late",
+                "streams 2, 5 and 8 start 4 cycles late, seven streams 3 cycles late",
+                "streams 1, 3, 6 and 8 start 4 cycles late, six streams 3 cycles late",
+                "stream 4 starts 4 cycles early, nine streams 3 cycles early",
+                "six streams start 4 cycles late, four streams 3 cycles late",
+                "all ten streams start 4 cycles late",
+                "streams 0, 2, 3, 6 and 8 start 2 cycles late, the other five 4 cycles late",
+                "streams 1, 3, 4, 6 and 8 start 1 cycle late, the other five 4 cycles late",
+                "steady input: stream 2 at t, stream 7 at t + 4, eight streams at t + 3",
+                "steady input: stream 0 at t - 3, streams 1 to 4 at t, streams 5 to 9 at t + 1"};
+      if (stage == 0) begin
+        start_run(random_config(2000, 9000, 1'b1));
+        relock_number = -1;
+        relock_leftover = '0;
+        return 1'b1;
+      end
+      index = stage - 1;
+      if (index >= $size(counts))
+        return 1'b0;
+
+      // the timer must leave and relock on every case but the steady ones
+      clean_streams = '1;
+      send_relock(names[index], counts[index], moved[index], plans[index], shifts[index], moved[index] > 0);
       return 1'b1;
     endfunction
 
@@ -4161,6 +4309,7 @@ module egcf_tb;
         "resets": return test_resets(stage);
         "release_requests": return test_release_requests(stage);
         "relock_majority": return test_relock_majority(stage);
+        "relock_split": return test_relock_split(stage);
         "ring_reset_capture": return test_ring_reset_capture(stage);
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);
