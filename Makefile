@@ -57,6 +57,7 @@ help:
 	@echo "floorplan-self-test  the floorplan check on the placed tile and top of CI and on damaged copies of each"
 	@echo "formal-mutants   proofs and bounded checks of the mutants that the bench leaves, each beside a failing control"
 	@echo "release-requests the bench's release_requests sweep alone at every place: ring requests against the end of each reset"
+	@echo "bench-points     the relock and workload runs of the bench at four working points"
 	@echo "tile-clock-report  clock arrival, tree cells, hold repair by stage and power by unit of the final tile"
 	@echo "top-clock-report   the same report of the final top, with the tiles through their clock pins"
 	@echo "clock-report-self-test  both reports' summaries on doctored inputs, each of which must fail"
@@ -325,6 +326,11 @@ clean-tile:
 .PHONY: release-requests
 release-requests:
 	THREADS=$(THREADS) scripts/release_requests_sim.sh
+
+# bench runs at four working points, from a copy of the RTL with WORKING_POINTS set to 4
+.PHONY: bench-points
+bench-points:
+	THREADS=$(THREADS) scripts/bench_points.sh 4 "+test=relock_majority,relock_split" "+test=workload"
 
 # clock-tree and power report of each level
 # It reads a final database, the stage databases before it and the level's sign-off run, and

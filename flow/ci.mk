@@ -1,10 +1,10 @@
-# Continuous integration: function, the tile and the top through placement, early and floorplan checks
+# Continuous integration: function at three and four working points, the tile and the top through placement, early and floorplan checks
 
 CI_SIGNOFF := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-floorplan ci-tile-views ci-top-early ci-top-floorplan floorplan-self-test ci-four-state
 
-ci: ci-function ci-flow ci-floorplan ci-top-floorplan ci-top-early floorplan-self-test ci-four-state
+ci: ci-function bench-points ci-flow ci-floorplan ci-top-floorplan ci-top-early floorplan-self-test ci-four-state
 	@echo "ci: all steps passed"
 
 # check the lock, the design, the bench, coverage and the mutants

@@ -2602,56 +2602,68 @@ module egcf_tb;
       return 1'b1;
     endfunction
 
+    // Lowest coefficient of working point w in the boundary crossings, or one past the highest for w = WORKING_POINTS.
+    // The edges are set for three points and spread evenly over the same span for any other count.
+    function int boundary_edge(int variable, int point);
+      int edges [VARIABLES][4];
+      int position;
+      int index;
+      edges = '{'{131, 171, 211, 251}, '{601, 901, 1301, 2001}, '{101, 251, 501, 901}};
+      position = 3 * point;
+      index = position / WORKING_POINTS;
+      if (index >= 3)
+        return edges[variable][3];
+      return edges[variable][index] + (edges[variable][index + 1] - edges[variable][index]) * (position % WORKING_POINTS) / WORKING_POINTS;
+    endfunction
+
     // Coefficients for the boundary crossings: ascending and odd, so that every product bit can matter
     function config_t boundary_config();
       config_t setting;
-      int ranges [VARIABLES][WORKING_POINTS][2];
-      ranges = '{'{'{131, 169}, '{171, 209}, '{211, 249}},
-                 '{'{601, 899}, '{901, 1299}, '{1301, 1999}},
-                 '{'{101, 249}, '{251, 499}, '{501, 899}}};
       setting = '0;
       setting.enable = 1'b1;
       setting.seed_threshold = 1000;
       for (int v = 0; v < VARIABLES; v++)
         for (int w = 0; w < WORKING_POINTS; w++)
-          set_coefficient(setting, w, v, $urandom_range(ranges[v][w][1], ranges[v][w][0]) | 1);
+          set_coefficient(setting, w, v, $urandom_range(boundary_edge(v, w + 1) - 2, boundary_edge(v, w)) | 1);
       return setting;
     endfunction
 
     // Every tile gets, for each working point, a seed on the boundary of all three tests of that point
+    // A row holds three such seeds, one per tower pair, so more than three working points take more crossings.
     function void boundary_set(int phase, config_t setting);
       int offsets [STREAMS];
-      int etas [WORKING_POINTS];
+      int etas [3];
       bit placed;
       bit kept;
       object_t found;
       etas = '{5, 13, 21};
       on_time(offsets);
       for (int delta = 0; delta >= -1; delta--)
-        for (int parity = 0; parity < 2; parity++) begin
-          fill_range(0, 0);
-          for (int row = 1 + parity; row <= 8; row += 2)
-            for (int w = 0; w < WORKING_POINTS; w++) begin
-              placed = place_boundary_seed(row, etas[w], int'(finder_coefficient(setting, w, VARIABLE_RETA)),
-                                           int'(finder_coefficient(setting, w, VARIABLE_RHAD)),
-                                           int'(finder_coefficient(setting, w, VARIABLE_WIDTH)), delta);
-              if (!placed)
-                bench_fault("no boundary seed for these coefficients");
-            end
+        for (int parity = 0; parity < 2; parity++)
+          for (int first = 0; first < WORKING_POINTS; first += 3) begin
+            fill_range(0, 0);
+            for (int row = 1 + parity; row <= 8; row += 2)
+              for (int w = first; w < first + 3 && w < WORKING_POINTS; w++) begin
+                placed = place_boundary_seed(row, etas[w - first], int'(finder_coefficient(setting, w, VARIABLE_RETA)),
+                                             int'(finder_coefficient(setting, w, VARIABLE_RHAD)),
+                                             int'(finder_coefficient(setting, w, VARIABLE_WIDTH)), delta);
+                if (!placed)
+                  bench_fault("no boundary seed for these coefficients");
+              end
 
-          // confirm that each seed sits where it was built to sit
-          finder.setting = setting;
-          finder.cells = scratch;
-          for (int row = 1 + parity; row <= 8; row += 2)
-            for (int w = 0; w < WORKING_POINTS; w++) begin
-              finder.evaluate(row - 1, etas[w], kept, found);
-              if (!kept || found.reta != w + 1 + delta || found.rhad != w + 1 + delta || found.width != w + 1 + delta)
-                bench_fault($sformatf("boundary seed at row %0d eta %0d has levels %0d %0d %0d", row, etas[w],
-                                      found.reta, found.rhad, found.width));
-            end
-          add_crossing(phase, offsets);
-          phase += CROSSING_CYCLES;
-        end
+            // confirm that each seed sits where it was built to sit
+            finder.setting = setting;
+            finder.cells = scratch;
+            for (int row = 1 + parity; row <= 8; row += 2)
+              for (int w = first; w < first + 3 && w < WORKING_POINTS; w++) begin
+                finder.evaluate(row - 1, etas[w - first], kept, found);
+                if (!kept || found.reta != w + 1 + delta || found.rhad != w + 1 + delta || found.width != w + 1 + delta)
+                  bench_fault($sformatf("boundary seed at row %0d eta %0d has levels %0d %0d %0d", row, etas[w - first],
+                                        found.reta, found.rhad, found.width));
+              end
+            add_crossing(phase, offsets);
+            phase += CROSSING_CYCLES;
+          end
     endfunction
 
     function bit [COEFFICIENT_BITS-1:0] finder_coefficient(config_t setting, int point, int variable);

@@ -108,7 +108,7 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the tile through placement with its early checks and floorplan check, the top's synthesis, floorplan and placement on views of the placed tile with its floorplan check and early checks, the floorplan check's self-test, and the four-state simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, two bench runs at four working points (`make bench-points`), the tile through placement with its early checks and floorplan check, the top's synthesis, floorplan and placement on views of the placed tile with its floorplan check and early checks, the floorplan check's self-test, and the four-state simulation |
 | `make floorplan-self-test` | the floorplan check on the tile and the top that CI placed, then on damaged copies of each (for example a turned register-file pair, a clock pin beside the keep-out, a cell in the keep-out or a wrong layer setting), each of which must fail on its own rule. `FLOORPLAN_TILE_DB` and `FLOORPLAN_TOP_DB` point it at other databases |
 | `make tile-place`, `make top-place` | a level through placement; every stage keeps its database under `build/` and reruns only when the content of its inputs changes |
 | `make tile-gds`, `make tile-signoff` | the tile through clock tree, route, ECO, threshold-voltage recovery and GDS, then its full sign-off run |
@@ -124,6 +124,7 @@ KLayout, and the `signoff` command, which is the project's sign-off.
 | `make top-handoff` | the top's hand-off views for chip integration: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC and the whole core's threshold-voltage and leakage report, read by `scripts/check_handoff.tcl` |
 | `signoff run signoff/egcf_top.toml` | the sign-off of a level (also `egcf_tile`) |
 | `make formal-mutants` | proves the crossing timer's surviving mutant equivalent (eqy) and checks the configuration ring's to a bounded depth (sby), each beside a control that must fail; about 10 minutes on 2 cores |
+| `make bench-points` | the bench's relock and workload runs on a copy of `rtl/` under `build/checks/` with `WORKING_POINTS` set to 4, built with `verilator --binary --timing`; each run must end with `BENCH PASS`. `scripts/bench_points.sh POINTS PLUSARGS...` takes another count and other runs, and `RTL_SOURCE` names another RTL folder to copy; about 40 s on 4 threads |
 | `make release-requests` | the bench's `release_requests` run alone at every place of its sweep: 1,061 ring requests against the end of a core reset, a ring reset and both. `signoff` and `make ci` run it at every fourth place of the core reset part |
 
 `build/` is created by the Makefile. The design documents are in `doc/`:
