@@ -4081,11 +4081,12 @@ module egcf_tb;
     // A majority that moves by three and four cycles, partly within the old tolerance, and input that must hold
     // its lock
     function bit test_relock_split(int stage);
-      int plans [17][STREAMS];
-      int counts [17];
-      int moved [17];
-      int shifts [17];
-      string names [17];
+      int plans [20][STREAMS];
+      int counts [20];
+      int moved [20];
+      int shifts [20];
+      bit holds [20];
+      string names [20];
       int index;
 
       plans = '{'{4, 3, 3, 4, 4, 3, 4, 3, 4, 3},
@@ -4103,11 +4104,15 @@ module egcf_tb;
                 '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4},
                 '{2, 4, 2, 2, 4, 4, 2, 4, 2, 4},
                 '{4, 1, 4, 1, 1, 4, 1, 4, 1, 4},
+                '{-3, -6, -3, -6, -3, -6, -3, -6, -3, -6},
+                '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3},
+                '{1, 1, 1, 1, 1, 3, 3, 3, 3, 3},
                 '{3, 3, 0, 3, 3, 3, 3, 4, 3, 3},
                 '{-3, 0, 0, 0, 0, 1, 1, 1, 1, 1}};
-      counts = '{34, 14, 14, 14, 15, 15, 14, 14, 14, 14, 15, 14, 14, 14, 14, 36, 20};
-      moved = '{4, 4, 4, 4, 5, 5, 4, 4, 4, 4, 5, 4, 4, 4, 4, 0, 0};
-      shifts = '{3, 3, 3, 3, -4, -4, 3, 3, 3, 3, -4, 3, 4, 2, 1, 3, 1};
+      counts = '{34, 14, 14, 14, 15, 15, 14, 14, 14, 14, 15, 14, 14, 14, 14, 15, 14, 14, 36, 20};
+      moved = '{4, 4, 4, 4, 5, 5, 4, 4, 4, 4, 5, 4, 4, 4, 4, 5, 4, 4, 0, 0};
+      shifts = '{3, 3, 3, 3, -4, -4, 3, 3, 3, 3, -4, 3, 4, 2, 1, -6, 3, 1, 3, 1};
+      holds = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
       names = '{"streams 1, 2, 5, 7 and 9 start 3 cycles late, the other five 4 cycles late",
                 "streams 0 to 4 start 3 cycles late, streams 5 to 9 4 cycles late",
                 "even streams start 3 cycles late, odd streams 4 cycles late",
@@ -4123,6 +4128,9 @@ module egcf_tb;
                 "all ten streams start 4 cycles late",
                 "streams 0, 2, 3, 6 and 8 start 2 cycles late, the other five 4 cycles late",
                 "streams 1, 3, 4, 6 and 8 start 1 cycle late, the other five 4 cycles late",
+                "odd streams start 6 cycles early, even streams 3 cycles early, accepted as the timer leaves",
+                "all ten streams move 3 cycles later, within the tolerance",
+                "streams 0 to 4 move 1 cycle later, streams 5 to 9 3 cycles later, within the tolerance",
                 "steady input: stream 2 at t, stream 7 at t + 4, eight streams at t + 3",
                 "steady input: stream 0 at t - 3, streams 1 to 4 at t, streams 5 to 9 at t + 1"};
       if (stage == 0) begin
@@ -4135,9 +4143,9 @@ module egcf_tb;
       if (index >= $size(counts))
         return 1'b0;
 
-      // the timer must leave and relock on every case but the steady ones
+      // the timer must leave and relock on every case but those within the tolerance and the steady ones
       clean_streams = '1;
-      send_relock(names[index], counts[index], moved[index], plans[index], shifts[index], moved[index] > 0);
+      send_relock(names[index], counts[index], moved[index], plans[index], shifts[index], !holds[index]);
       return 1'b1;
     endfunction
 
