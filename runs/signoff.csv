@@ -17,19 +17,19 @@ egcf_tile,wire_length_um,112055
 egcf_top,bench_frame_interval_cycles,28
 egcf_top,bench_latency_cycles,76
 egcf_top,bench_latency_spread_cycles,0
-egcf_top,cell_area_um2,4181.73
+egcf_top,cell_area_um2,4199.94
 egcf_top,core_area_um2,104849
 egcf_top,die_area_um2,106382
 egcf_top,excepted_endpoints,1436
 egcf_top,exceptions,12
-egcf_top,hold_slack_ns,0.002223
+egcf_top,hold_slack_ns,0.005039
 egcf_top,max_delays_ns,0.891
 egcf_top,period_ns,0.891
-egcf_top,power_mw,129.989
-egcf_top,setup_slack_ns,0.003152
-egcf_top,synth_cells,19097
-egcf_top,timed_endpoints,30016
-egcf_top,wire_length_um,525681
+egcf_top,power_mw,129.904
+egcf_top,setup_slack_ns,0.005093
+egcf_top,synth_cells,19122
+egcf_top,timed_endpoints,30028
+egcf_top,wire_length_um,525695
 egcf_top_1v1,bench_frame_interval_cycles,28
 egcf_top_1v1,bench_latency_cycles,76
 egcf_top_1v1,bench_latency_spread_cycles,0
