@@ -72,7 +72,9 @@ step top-signoff "top-build" "SIGNOFF PASS" \
   signoff run signoff/egcf_top.toml -j "$threads" --out build/signoff/egcf_top_full
 
 # the top's hand-off views and their check
-step top-handoff "top-build" "check: hand-off views agree" make --no-print-directory THREADS="$threads" top-handoff
+# Drop the manifest first so that the check runs on views that are already up to date.
+step top-handoff "top-build" "check: hand-off views agree" \
+  bash -c "rm -f build/egcf_top/handoff/manifest.txt && make --no-print-directory THREADS=$threads top-handoff"
 
 # own checks on the final databases
 top=build/egcf_top
