@@ -27,17 +27,18 @@ sections Resets and Where requests meet.
 Main after release 1.1
 ======================
 
-Main adds two RTL mends (design review A5 and A6). The crossing timer
-follows six or more streams that move to a new phase together, and a
-capture that a ring reset cuts before the ring is loaded clears no sticky
-flag. *RUACANA-EGCF interface*, sections Crossing timer and Configuration
-ring, give the rules. Main's layout is a new one, with the clock trees of
-release 1.2. Run 040 signed it off at both levels in a development build
-folder, not from a clean checkout, and it is not a release (the README
-gives its status). Its ports, pins, outline and keep-out are release 1.1's.
-The tile's registers sit 146.0 ps (SS) and 94.1 ps (FF) behind its clock
-pin, and the top's 416.9 ps and 268.0 ps behind ``core_clk``'s pin (run
-040, flat timing).
+Main adds three RTL mends (design review A5, A6 and A7). The crossing
+timer leaves its phase and locks again when six or more streams, counted as
+its lock rule counts them, start with one of them outside the tolerance,
+and a capture that a ring reset cuts before the ring is loaded clears no
+sticky flag. *RUACANA-EGCF interface*, sections Crossing timer and
+Configuration ring, give the rules. Main's layout is a new one, with the
+clock trees of release 1.2. Run 041 signed it off at both levels in a
+development build folder, not from a clean checkout, and it is not a
+release (the README gives its status). Its ports, pins, outline and
+keep-out are release 1.1's. The tile's registers sit 146.0 ps (SS) and
+94.1 ps (FF) behind its clock pin, and the top's 415.3 ps and 266.9 ps
+behind ``core_clk``'s pin (run 041, flat timing).
 
 Hand-off views
 ==============

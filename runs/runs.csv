@@ -56,3 +56,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 039-b3,egcf_top,signoff,5.8,0.0,5.0,,,,,"23370f7, register files' tree cells moved off the rows' ends, regions repeated: ir passes (VSS 1.33%); port skew 65.6 ps at the scan chain's first flop, whose leaf is fed across tile T5"
 040,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,25856,"273f699 make signoff THREADS=8 in the development build folder: run 039's tile, SIGNOFF PASS 28"
 040,egcf_top,signoff,3.2,0.0,2.2,0,0,4181.7,27706,"273f699 tree stage: leaves below the middle level on a region of their own, fed through a gap; SIGNOFF PASS 30, port skew 24.6 ps, flat +5.1/+2.2 ps, SIGNOFF-ALL PASS"
+041,egcf_top,route,-3.4,-5.5,5.0,0,0,,,"78e4d8e (8243bc7 timer RTL), top from synthesis at 8 threads in the development build folder; global route before detailed route; -45.3 ps setup, -17.2 ps hold at FF after detailed route"
+041,egcf_top,eco,5.1,0.0,5.0,0,0,,27858,"78e4d8e ECO stage: rounds of 94 and 14 nets (-49.9 and -12.0 ps before them); Vt and final stages unchanged"
+041,egcf_tile,signoff,5.1,0.0,7.6,0,0,3733.3,25856,"bb7335d make signoff THREADS=8 in the development build folder: run 039's tile, SIGNOFF PASS 28"
+041,egcf_top,signoff,5.1,0.0,5.0,0,0,4199.9,27858,"bb7335d timer groups while locked (design review A7); SIGNOFF PASS 30, port skew 27.5 ps, flat +5.1/+3.6 ps, 1264 hold cells, 129.90 mW"

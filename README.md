@@ -23,32 +23,30 @@ It was built from commit 124107a, which still builds it: `make signoff` there
 rebuilds release 1.0's top and patches the configuration ring fix into it
 (design review A4). The table below gives its figures.
 
-Main holds two RTL mends made after release 1.1. The crossing timer leaves
-a phase that six or more streams have left and relocks on them, where one
-stream left behind used to hold it (design review A5). Only a capture that
-the ring side loads clears the sticky flags, where a ring reset during a
-capture used to lose them (A6). The bench's `relock_majority` and
-`ring_reset_capture` runs fail without the mends and pass with them, and
-sign-off's function group passes on main (run 039).
+Main holds three RTL mends made after release 1.1 (design review A5, A6
+and A7). While locked, the crossing timer finds groups of six or more
+streams as its lock rule does, and leaves its phase to lock again when a
+group holds a start more than 3 cycles from every phase point
+(*RUACANA-EGCF specification*, section Crossing timer). Only a capture that
+the ring side loads clears the sticky flags. The bench's
+`relock_majority`, `relock_split` and `ring_reset_capture` tests check
+them, at three working points in sign-off and at four in `make
+bench-points`.
 
-Run 040 laid the mends out with main's flow and signed both levels off, in
-a development build folder (not a clean checkout): `make signoff THREADS=8`
-on commit 273f699 gave SIGNOFF-ALL PASS. The top's tree stage now gives the
-leaves below the middle level regional buffers of their own there, fed
-from the registers' root through a gap between the tiles; in run 039 a
-region in the spine fed them by a wire round tile T5, which failed the port
-skew (65.6 ps).
+Run 041 laid main out with its flow and signed both levels off, in a
+development build folder (not a clean checkout): `make signoff THREADS=8`
+on commit bb7335d gave SIGNOFF-ALL PASS.
 
-| figure | tile | top (run 040) |
+| figure | tile | top (run 041) |
 |---|---|---|
 | sign-off | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
-| setup / hold WNS | +5.1 / +7.6 ps | +3.2 / +2.2 ps |
-| static drop, limit | 0.41% of 0.5% | VDD 1.19%, VSS 1.33% of 1.5% |
-| port skew, limit 44.55 ps | 18.0 ps | 24.6 ps at FF |
-| clock-path slew at 89 ps (own check) | pass (67.1 ps) | pass (64.3 ps at SS) |
-| power | 4.31 mW | 129.99 mW |
-| flat timing, setup SS / hold FF | (with the top) | +5.1 / +2.2 ps |
-| hand-off views, floorplan, scan shift (2 / 20 chains), Vt mix, clock report | pass | pass; RVT 97.50% |
+| setup / hold WNS | +5.1 / +7.6 ps | +5.1 / +5.0 ps |
+| static drop, limit | 0.41% of 0.5% | VDD 1.12%, VSS 1.33% of 1.5% |
+| port skew, limit 44.55 ps | 18.0 ps | 27.5 ps at FF |
+| clock-path slew at 89 ps (own check) | pass (67.1 ps) | pass (63.5 ps at SS) |
+| power | 4.31 mW | 129.90 mW |
+| flat timing, setup SS / hold FF | (with the top) | +5.1 / +3.6 ps |
+| hand-off views, floorplan, scan shift (2 / 20 chains), Vt mix, clock report | pass | pass; RVT 97.20% |
 
 The clock trees are those of release 1.2, which is in development on main
 and does not meet all its targets yet. The top is built from `rtl/` with no patch stage, and
